@@ -1,0 +1,464 @@
+Interface of the heavy-hitter aggregator
+========================================
+
+The block takes tuples on eight AXI4-Stream channels, one per scan engine, and
+streams result records on one AXI4-Stream output once a query ends.  Software
+configures and starts queries through an APB4 slave on its own clock.  This
+document gives everything that can be seen at the ports and registers of
+``hha_top`` and of the hardened partition ``hha_partition``.  The internal
+pipeline is described in the plan.
+
+Conventions
+-----------
+
+Every port of ``hha_top`` except ``pclk``, ``presetn`` and the APB signals is
+sampled or driven on the rising edge of ``clk`` (SDC clock ``core_clk``).  The APB
+signals, ``irq`` included, belong to ``pclk`` (SDC clock ``apb_clk``).  The two
+clocks are asynchronous.  "Cycle" means a ``core_clk`` cycle unless stated.  A
+transfer on an AXI4-Stream port happens at a rising edge where both ``tvalid``
+and ``tready`` are high.  Counts and errors are unsigned 32-bit values and
+saturate at 2^32-1, and sums are unsigned 64-bit values.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Core clock, 1.20 GHz in revision A0 and 1.25 GHz in B0
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous assertion
+   * - ``tupleN_tvalid`` (N = 0 to 7)
+     - in
+     - Channel N offers a beat
+   * - ``tupleN_tready``
+     - out
+     - Channel N accepts a beat
+   * - ``tupleN_tdata[127:0]``
+     - in
+     - Beat payload, see the tuple format below
+   * - ``tupleN_tlast``
+     - in
+     - Last beat of channel N for the current query
+   * - ``result_tvalid``
+     - out
+     - A result record is offered
+   * - ``result_tready``
+     - in
+     - The writer accepts the record
+   * - ``result_tdata[191:0]``
+     - out
+     - Result record, see the record format below
+   * - ``result_tlast``
+     - out
+     - Last record of the query
+   * - ``pclk``
+     - in
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous assertion
+   * - ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``, ``pstrb[3:0]``
+     - in
+     - APB4 request
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     - APB4 response
+   * - ``irq``
+     - out
+     - Interrupt, a level in the ``pclk`` domain
+   * - ``scan_en``
+     - in
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - Test enable of every clock gate, 0 in functional mode
+   * - ``scan_in[215:0]``, ``scan_out[215:0]``
+     - in, out
+     - Scan chains: bits 24n to 24n+23 belong to partition n, bits 192 to 211
+       to the top's ``core_clk`` registers and bits 212 to 215 to its ``pclk``
+       registers
+
+``PPROT`` is not used and is not a port.
+
+Tuple format
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits of ``tdata``
+     - Field
+   * - [63:0]
+     - Key
+   * - [95:64]
+     - Value, added to the key's sum
+   * - [126:96]
+     - Query tag
+   * - [127]
+     - End marker: the beat carries no tuple
+
+A beat is accepted as soon as it is transferred, and never stalls the channel.
+Its effect depends on its tag and marker:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Beat
+     - Effect
+   * - Tag differs from ``QUERY_TAG``
+     - Discarded, ``tlast`` ignored, the channel's tag error bit is set
+   * - Tag matches, marker 0
+     - Counted in the sketch and the table; with ``tlast`` the channel has
+       seen its last beat
+   * - Tag matches, marker 1
+     - No update of any count; with ``tlast`` the channel has seen its last
+       beat, which lets a channel with no tuples end its part of the query
+
+Software must give consecutive queries different tags, so that a beat left
+over from the previous query (held by a scan engine after a forced end, or
+after a core reset) is discarded.
+
+Result record
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits of ``result_tdata``
+     - Field
+   * - [63:0]
+     - Key
+   * - [95:64]
+     - Count, an upper bound of the key's occurrences in the query
+   * - [127:96]
+     - Error bound: count minus error is a lower bound
+   * - [191:128]
+     - Sum of the values of the key since it was admitted, in the partitions
+       that hold it
+
+A key is reported at most once per query.  ``result_tlast`` is high on exactly
+one record of a query that reports anything, the last one.  A query in which
+no key reaches the output threshold sends no record, and its end is seen in
+``IRQ_STATUS`` and on ``irq``.  The record order follows the merge walk: keys
+of partition 0 first, in entry order, then partition 1, and so on.
+
+Query phases
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Phase
+     - Code
+     - Behaviour
+   * - IDLE
+     - 0
+     - Waits for a command.  Every ``tready`` is low.
+   * - OPEN
+     - 1
+     - Every enabled channel that has not seen its last beat holds ``tready``
+       high in every cycle.  A channel that is disabled, or has seen its last
+       beat, holds it low.
+   * - DRAIN
+     - 2
+     - Every ``tready`` is low while the partitions' pipelines empty.
+   * - MERGE
+     - 3
+     - The tables are walked and records are streamed.  Every ``tready`` is low.
+   * - CLEAR
+     - 4
+     - The sketches and tables are cleared (at least 128 cycles).  Every
+       ``tready`` is low.
+
+OPEN ends when every enabled channel has seen its last beat, or when software
+writes END.  Two channels that transfer their last beats in the same cycle
+both count.  A query opened with no channel enabled ends at once.  MERGE ends
+when the walk has retired and the last record has entered the result FIFO, and
+CLEAR follows at once.  The query is done when CLEAR has finished and the
+result FIFO is empty.  The core then returns to IDLE and sets
+``IRQ_STATUS.done``.
+
+Channel enable, both thresholds and the query tag are copied into the core
+when a query opens, and these copies hold until the query is done.  A write to
+those registers during a query takes effect at the next open.
+
+APB registers
+-------------
+
+Addresses are byte addresses on ``paddr[11:0]``; bits [1:0] are ignored.  A
+write honours ``pstrb`` byte by byte.  An access to an address not listed, or a
+write to a read-only register, completes with ``pslverr`` and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 8 10 54
+
+   * - Offset
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CONTROL``
+     - W
+     - 0
+     - [0] OPEN, [1] END, [2] CLEAR.  Reads 0.
+   * - 0x004
+     - ``CHANNEL_ENABLE``
+     - RW
+     - 0
+     - [7:0] one bit per channel
+   * - 0x008
+     - ``ADMIT_THRESHOLD``
+     - RW
+     - 0
+     - [31:0] a key is admitted to a table once its estimate exceeds this
+   * - 0x00C
+     - ``OUTPUT_THRESHOLD``
+     - RW
+     - 0
+     - [31:0] a key is reported when its merged count is at least this
+   * - 0x010
+     - ``QUERY_TAG``
+     - RW
+     - 0
+     - [30:0] expected tag; bit 31 reads 0
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [0] done
+   * - 0x018
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] done, set when a query is done
+   * - 0x01C
+     - ``CORE_STATE``
+     - R
+     - 
+     - [0] core in reset, as seen by the APB side
+   * - 0x020
+     - ``STATUS``
+     - R, core
+     - 0
+     - [2:0] phase, [15:8] last beat seen, per channel
+   * - 0x024
+     - ``ERRORS``
+     - RW1C, core
+     - 0
+     - [7:0] a counter of partition n saturated, [15:8] channel n
+       discarded a beat with a wrong tag
+   * - 0x040 + 4n
+     - ``TUPLE_COUNT`` n
+     - R, core
+     - 0
+     - beats transferred on channel n since the last open, saturating
+   * - 0x060
+     - ``RECORD_COUNT``
+     - R, core
+     - 0
+     - records transferred on the result port since the last open
+
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+
+Registers marked "core" live in the ``core_clk`` domain.  All other
+registers are held on the APB side.
+
+Commands
+~~~~~~~~
+
+A write to ``CONTROL`` carries one command.  With no bit set it does nothing
+and completes without error.  With more than one bit set it completes with
+``pslverr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Command
+     - Accepted in
+     - Effect
+   * - OPEN
+     - IDLE
+     - Copies the configuration, clears ``TUPLE_COUNT``, ``RECORD_COUNT`` and
+       the last-beat flags, enters OPEN
+   * - END
+     - OPEN
+     - Ends OPEN as if every enabled channel had seen its last beat
+   * - CLEAR
+     - IDLE
+     - Runs CLEAR again and returns to IDLE, without setting done
+
+A command given in any other phase completes with ``pslverr`` and changes
+nothing.
+
+Order of accesses
+~~~~~~~~~~~~~~~~~
+
+Every write to a configuration register or to ``CONTROL``, and every read of a
+core register, is carried to the core and completes only when the core has
+taken it.  ``pready`` is held low meanwhile, for at most 12 ``pclk`` cycles.
+Accesses therefore take effect in the order in which they complete, and a
+command always sees every configuration write that completed before it.
+Accesses to registers that are held on the APB side alone complete with no
+wait state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - A read of ``TUPLE_COUNT`` or ``RECORD_COUNT`` while it counts
+     - The value in the core cycle in which the read is served
+   * - A configuration write during a query
+     - Stored; used from the next open
+   * - END and the last beat of the last channel in the same query
+     - The query ends once; END completes without error if the core was still
+       in OPEN when it was served, else with ``pslverr``
+   * - A write of 1 to ``IRQ_STATUS.done`` as a query becomes done
+     - The new done event wins: the bit stays set
+   * - A walk read and a probe on one partition in one cycle
+     - Both are served; they use different resources
+   * - A beat with a wrong tag and ``tlast``
+     - Discarded, ``tlast`` has no effect
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer
+in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
+(80 ns), which covers the synchronizers and handshakes of both domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Effect in its own domain
+     - What the other domain sees
+   * - ``rst_n`` alone
+     - The query, the tables, the sketches and every core register return to
+       their reset state.  ``tready`` and ``result_tvalid`` are low from the
+       assertion on.  After release the core runs CLEAR (128 cycles and a few
+       more) and enters IDLE.
+     - The APB registers keep their values.  While the core is in reset,
+       ``CORE_STATE[0]`` reads 1, a configuration write is stored and
+       completes without error, a command or a core register read completes
+       with ``pslverr``, and an access waiting for the core completes with
+       ``pslverr``.  Once the core is out of reset the programmed
+       configuration is carried to it again, once.
+   * - ``presetn`` alone
+     - Every APB register returns to its reset value, ``irq`` falls, and an
+       access in progress is abandoned.  An access in the first cycles after
+       release is held with ``pready`` low until the APB logic is out of
+       reset, then completes normally.
+     - The running query, the core configuration and the core registers are
+       unchanged.  No command is issued to the core.
+   * - Both
+     - As each alone
+     - As ``rst_n`` alone
+
+The tuple ports accept nothing while the core is in reset or in CLEAR, and the
+APB port accepts nothing while its logic is in reset.
+
+Partition interface
+-------------------
+
+``hha_partition`` is hardened once and placed eight times.  Every input is
+sampled on the rising edge of ``clk`` and every output, ``tuple_tready``
+included, comes from a register.  ``rst_n`` is synchronous, active low, and
+already synchronized at the top.  ``K`` is the table size (``TABLE_ENTRIES``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - Core clock and synchronous reset
+   * - ``tuple_tvalid``, ``tuple_tdata[127:0]``, ``tuple_tlast``
+     - in
+     - Tuple channel, as at the top
+   * - ``tuple_tready``
+     - out
+     - High while ``ctrl_open`` and ``ctrl_enable`` are high and the last
+       beat has not been seen; low from the cycle after the last beat
+   * - ``ctrl_open``
+     - in
+     - The query is in OPEN
+   * - ``ctrl_enable``
+     - in
+     - This channel's copy of the channel enable
+   * - ``ctrl_clock_on``
+     - in
+     - Keeps the partition's root clock gate open (reset, MERGE, CLEAR)
+   * - ``ctrl_clear``
+     - in
+     - One-cycle pulse: clear the sketch, the table, the minimum and the
+       last-beat flag
+   * - ``ctrl_tag[30:0]``
+     - in
+     - Expected query tag
+   * - ``ctrl_threshold[31:0]``
+     - in
+     - Admission threshold
+   * - ``status_last``
+     - out
+     - The last beat has been seen
+   * - ``status_idle``
+     - out
+     - No tuple in the pipeline and no clear in progress
+   * - ``status_clearing``
+     - out
+     - A clear is in progress
+   * - ``status_saturated``
+     - out
+     - One-cycle pulse when a sketch counter, count or error saturates
+   * - ``status_tag_error``
+     - out
+     - One-cycle pulse for each beat discarded for its tag
+   * - ``walk_valid``, ``walk_index[6:0]``
+     - in
+     - Walk read of entry ``walk_index``
+   * - ``walk_rvalid``, ``walk_entry_valid``, ``walk_key[63:0]``
+     - out
+     - Valid bit and key of the entry, 3 cycles after the request
+   * - ``probe_valid``, ``probe_key[63:0]``
+     - in
+     - Key probe
+   * - ``probe_rvalid``, ``probe_hit``, ``probe_count[31:0]``,
+       ``probe_error[31:0]``, ``probe_sum[63:0]``
+     - out
+     - Answer 4 cycles after the request: on a hit the entry's count, error
+       and sum, on a miss the partition minimum as count and as error, and a
+       sum of zero
+   * - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in, out
+     - Scan
+
+A request present at the partition's inputs at edge n is captured at edge n
+and its answer is driven from edge n+L to edge n+L+1 (L = 3 for a walk read,
+4 for a probe).  Probes and walk reads are only issued in MERGE, when the tuple
+pipeline is empty, and every cycle may carry one of each.
+
+The root clock gate of a partition is open while ``ctrl_enable`` or
+``ctrl_clock_on`` is high.  The top holds ``ctrl_clock_on`` high during reset,
+DRAIN, MERGE and CLEAR, so a disabled channel's partition still clears and
+answers every probe.
