@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+"""Write the top-level testbench cases, with the results the reference model expects."""
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import hha_model as model  # noqa: E402
+
+K = model.TABLE_ENTRIES
+CHANNELS = model.PARTITIONS
+
+
+class CaseBuilder:
+    """Collects beats channel by channel and feeds the partitions as it goes.
+
+    The running partitions let a sequence ask which key an admission evicted
+    before it places the next beat.
+    """
+
+    def __init__(self, seed, query_tag, admit_threshold=0):
+        self.random = random.Random(seed)
+        self.query_tag = query_tag
+        self.admit_threshold = admit_threshold
+        self.beats = []
+        self.partitions = [model.Partition(K, admit_threshold) for _ in range(CHANNELS)]
+        self.next_cycle = [0] * CHANNELS
+
+    def new_key(self):
+        return self.random.getrandbits(64)
+
+    def value(self):
+        return self.random.getrandbits(32)
+
+    def idle(self, channel, cycles):
+        self.next_cycle[channel] += cycles
+
+    def beat(self, channel, data, tlast=False, gap=0):
+        cycle = self.next_cycle[channel] + gap
+        self.beats.append(model.Beat(cycle, channel, int(tlast), data))
+        self.next_cycle[channel] = cycle + 1
+        return cycle
+
+    def send(self, channel, key, gap=0, tlast=False, value=None):
+        """Place a tuple that will be transferred, and return its table event."""
+        value = self.value() if value is None else value
+        cycle = self.beat(channel, model.make_data(key, value, self.query_tag), tlast, gap)
+        return self.partitions[channel].update(cycle, key, value)
+
+    def send_all(self, channel, keys, gap=0):
+        return [self.send(channel, key, gap) for key in keys]
+
+    def end_beat(self, channel, gap=0, tlast=True):
+        return self.beat(channel, model.make_data(0, 0, self.query_tag, 1), tlast, gap)
+
+    def foreign_beat(self, channel, key, gap=0, tlast=False, marker=0):
+        tag = self.query_tag ^ (1 << 30)
+        return self.beat(channel, model.make_data(key, self.value(), tag, marker), tlast, gap)
+
+    def close(self, channel, key, gap=0):
+        return self.send(channel, key, gap, tlast=True)
+
+    def drain(self, channel):
+        self.idle(channel, 6)
+
+    def fill(self, channel, gap=0):
+        """Send new keys until every entry holds a key."""
+        keys = []
+        while not all(self.partitions[channel].valid):
+            key = self.new_key()
+            keys.append(key)
+            self.send(channel, key, gap)
+        return keys
+
+    def finish(self, name, title, channel_enable=0xFF, output_threshold=0,
+               force_end_cycle=model.NO_FORCE_END, entries=K):
+        config = model.make_config(channel_enable, self.admit_threshold, output_threshold,
+                                   self.query_tag, force_end_cycle)
+        result = model.run_query(config, self.beats, entries)
+        for n in range(CHANNELS):
+            if (channel_enable >> n) & 1:
+                assert result.partitions[n].table() == self.partitions[n].table(), name
+        return Case(name, title, config, self.beats, result)
+
+
+class Case:
+    def __init__(self, name, title, config, beats, result):
+        self.name = name
+        self.title = title
+        self.config = config
+        self.beats = beats
+        self.result = result
+
+
+def zipf_weights(size, exponent):
+    return [1.0 / (rank ** exponent) for rank in range(1, size + 1)]
+
+
+# Workload
+
+def workload():
+    builder = CaseBuilder(seed=101, query_tag=0x0000_1A01, admit_threshold=1)
+    rng = builder.random
+    universe = [builder.new_key() for _ in range(2500)]
+    heavy = universe[0]
+    weights = zipf_weights(len(universe), 1.0)
+    weights[0] = sum(weights) * 0.12
+    cumulative = []
+    total = 0.0
+    for weight in weights:
+        total += weight
+        cumulative.append(total)
+
+    cycles = 1500
+    for n in range(CHANNELS):
+        keys = rng.choices(universe, cum_weights=cumulative, k=cycles)
+        for cycle, key in enumerate(keys):
+            builder.send(n, key, tlast=cycle == cycles - 1)
+
+    case = builder.finish("workload", "eight channels at full rate, Zipf keys", output_threshold=48)
+    assert 10 <= len(case.result.records) <= 99
+    assert heavy in [r.key for r in case.result.records]
+    return case
+
+
+# Pipeline hazards
+
+def hazards():
+    builder = CaseBuilder(seed=202, query_tag=0x0000_2B02)
+
+    # Channels 0 to 3 run the match and eviction hazards at gaps 0 to 3.
+    for gap in range(4):
+        channel = gap
+        key_a, key_x = builder.new_key(), builder.new_key()
+        builder.send_all(channel, [key_a, key_x, key_a], gap)
+        builder.drain(channel)
+
+        key_a = builder.new_key()
+        builder.send_all(channel, [key_a, key_a, key_a], gap)
+        builder.drain(channel)
+
+        key_x, key_y = builder.new_key(), builder.new_key()
+        builder.send_all(channel, [key_x, key_y, key_x, key_y], gap)
+        builder.drain(channel)
+
+        builder.fill(channel, gap)
+        builder.drain(channel)
+        for _ in range(3):
+            newcomer = builder.new_key()
+            while True:
+                event = builder.send(channel, newcomer, gap)
+                if event.outcome == "admit":
+                    break
+            assert event.evicted_key is not None
+            builder.send(channel, event.evicted_key, gap)
+            builder.send(channel, event.evicted_key, gap)
+            builder.drain(channel)
+        builder.close(channel, builder.new_key())
+
+    # Channel 4 fills from empty with K + 2 new keys back to back.
+    channel = 4
+    keys = [builder.new_key() for _ in range(K + 2)]
+    events = builder.send_all(channel, keys)
+    assert sum(e.outcome == "miss" for e in events) >= 2
+    builder.drain(channel)
+    builder.close(channel, keys[0])
+
+    # Channel 5 does the same with an early key repeated.
+    channel = 5
+    keys = [builder.new_key() for _ in range(K + 2)]
+    order = keys[:2] + [keys[0]] + keys[2:5] + [keys[0], keys[1]] + keys[5:]
+    builder.send_all(channel, order)
+    builder.drain(channel)
+    builder.close(channel, keys[1])
+
+    # Channel 6 sends A A B B with A and B in different banks in every row.
+    channel = 6
+    builder.fill(channel, 1)
+    builder.drain(channel)
+    for gap in range(4):
+        key_a, key_b = bank_split_pair(builder)
+        events = builder.send_all(channel, [key_a, key_a, key_b, key_b], gap)
+        assert [e.estimate for e in events] == [1, 2, 1, 2]
+        builder.drain(channel)
+    builder.close(channel, builder.new_key())
+
+    # Channel 7 checks admission against the upper edge of the lowest bucket.
+    channel = 7
+    keys = [builder.new_key() for _ in range(K)]
+    for _ in range(5):
+        builder.send_all(channel, keys)
+    builder.drain(channel)
+    newcomer = fresh_key(builder, channel)
+    events = builder.send_all(channel, [newcomer] * 6, 2)
+    assert [e.outcome for e in events] == ["miss"] * 5 + ["admit"]
+    assert [e.estimate for e in events] == [1, 2, 3, 4, 5, 6]
+    assert events[-1].table_minimum == 5
+    builder.send(channel, events[-1].evicted_key)
+    builder.drain(channel)
+    builder.close(channel, newcomer)
+
+    return builder.finish("hazards", "directed match, eviction and sketch hazards")
+
+
+def bank_split_pair(builder):
+    while True:
+        key_a, key_b = builder.new_key(), builder.new_key()
+        banks_a = [model.counter_bank(i) for i in model.hash_indices(key_a)]
+        banks_b = [model.counter_bank(i) for i in model.hash_indices(key_b)]
+        if all(a != b for a, b in zip(banks_a, banks_b)):
+            return key_a, key_b
+
+
+def fresh_key(builder, channel):
+    """A new key whose counters are all still zero in the channel's sketch."""
+    counters = builder.partitions[channel].counters
+    while True:
+        key = builder.new_key()
+        if all(counters[row][i] == 0 for row, i in enumerate(model.hash_indices(key))):
+            return key
+
+
+# Skewed load
+
+def skewed():
+    builder = CaseBuilder(seed=303, query_tag=0x0000_3C03)
+    rng = builder.random
+    heavy = builder.new_key()
+    for index in range(1000):
+        builder.send(0, heavy, gap=rng.choice([0, 0, 0, 1]), tlast=index == 999)
+
+    for n in range(1, CHANNELS):
+        keys = []
+        for _ in range(K):
+            keys += [builder.new_key()] * rng.randint(1, 4)
+        rng.shuffle(keys)
+        for index, key in enumerate(keys):
+            builder.send(n, key, gap=rng.choice([0, 0, 1, 2]), tlast=index == len(keys) - 1)
+
+    case = builder.finish("skewed", "one heavy key on channel 0, light keys elsewhere",
+                          output_threshold=100)
+    assert [r.key for r in case.result.records] == [heavy]
+    return case
+
+
+CASES = [workload, hazards, skewed]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=HERE, help="folder that receives the case folders")
+    arguments = parser.parse_args()
+    for make in CASES:
+        case = make()
+        folder = os.path.join(arguments.out, case.name)
+        model.write_case(folder, case.config, case.beats, case.result, case.title)
+        print("%-10s %6d beats %4d records" % (case.name, len(case.beats), len(case.result.records)))
+
+
+if __name__ == "__main__":
+    main()
