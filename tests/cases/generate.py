@@ -57,8 +57,8 @@ class CaseBuilder:
     def end_beat(self, channel, gap=0, tlast=True):
         return self.beat(channel, model.make_data(0, 0, self.query_tag, 1), tlast, gap)
 
-    def foreign_beat(self, channel, key, gap=0, tlast=False, marker=0):
-        tag = self.query_tag ^ (1 << 30)
+    def foreign_beat(self, channel, key, gap=0, tlast=False, marker=0, flip=30):
+        tag = self.query_tag ^ (1 << flip)
         return self.beat(channel, model.make_data(key, self.value(), tag, marker), tlast, gap)
 
     def close(self, channel, key, gap=0):
@@ -247,7 +247,150 @@ def skewed():
     return case
 
 
-CASES = [workload, hazards, skewed]
+# Placement of tlast
+
+def light_traffic(builder, channels, keys_per_channel=20, close=True):
+    rng = builder.random
+    for n in channels:
+        keys = []
+        for _ in range(keys_per_channel):
+            keys += [builder.new_key()] * rng.randint(1, 3)
+        rng.shuffle(keys)
+        for index, key in enumerate(keys):
+            last = close and index == len(keys) - 1
+            builder.send(n, key, gap=rng.choice([0, 1, 3]), tlast=last)
+
+
+def last_valid_key(partition):
+    return partition.table()[-1][1]
+
+
+def tlast_first():
+    builder = CaseBuilder(seed=404, query_tag=0x0000_4D04)
+    heavy = builder.new_key()
+    builder.send_all(0, [heavy] * 30)
+    light_traffic(builder, range(1, 6))
+    light_traffic(builder, [0, 6, 7], close=False)
+
+    # The walk ends on duplicates of the one passing key.
+    for n in (6, 7):
+        builder.send_all(n, [heavy] * 3)
+        builder.close(n, heavy)
+    builder.close(0, builder.new_key())
+
+    case = builder.finish("tlast_first", "only the first walked record passes", output_threshold=20)
+    assert [r.key for r in case.result.records] == [heavy]
+    assert case.result.partitions[0].key[0] == heavy
+    assert last_valid_key(case.result.partitions[7]) == heavy
+    return case
+
+
+def tlast_last():
+    builder = CaseBuilder(seed=505, query_tag=0x0000_4D05)
+    light_traffic(builder, range(7))
+    keys = [builder.new_key() for _ in range(K - 1)]
+    heavy = builder.new_key()
+    builder.send_all(7, keys)
+    builder.send_all(7, [heavy] * 29)
+    builder.close(7, heavy)
+
+    case = builder.finish("tlast_last", "only the last walked entry passes", output_threshold=20)
+    assert [r.key for r in case.result.records] == [heavy]
+    assert case.result.partitions[7].key[K - 1] == heavy
+    return case
+
+
+def tlast_disabled():
+    builder = CaseBuilder(seed=606, query_tag=0x0000_4D06)
+    heavies = [builder.new_key() for _ in range(4)]
+    for n, heavy in enumerate(heavies):
+        builder.send_all(n, [heavy] * 25)
+    light_traffic(builder, range(7), close=False)
+
+    # Channels 5 and 6 end on duplicates of passing keys, and channel 7 is disabled.
+    for n in (5, 6):
+        builder.send_all(n, heavies)
+    for n in range(7):
+        builder.close(n, heavies[n % 4])
+    for _ in range(40):
+        builder.beat(7, model.make_data(heavies[0], builder.value(), builder.query_tag))
+
+    case = builder.finish("tlast_disabled", "channel 7 disabled, the walk ends on duplicates",
+                          channel_enable=0x7F, output_threshold=20)
+    assert [r.key for r in case.result.records] == heavies
+    assert last_valid_key(case.result.partitions[6]) in heavies
+    assert case.result.tuple_counts[7] == 0
+    return case
+
+
+def tlast_none():
+    builder = CaseBuilder(seed=707, query_tag=0x0000_4D07, admit_threshold=2)
+    light_traffic(builder, range(CHANNELS), keys_per_channel=40)
+    case = builder.finish("tlast_none", "no record reaches the output threshold",
+                          output_threshold=1000)
+    assert case.result.records == []
+    return case
+
+
+# Tags, end beats and a forced end
+
+def tag_end():
+    builder = CaseBuilder(seed=808, query_tag=0x0000_5E08)
+    rng = builder.random
+    keys = [builder.new_key() for _ in range(12)]
+
+    def tuples(channel, count):
+        for _ in range(count):
+            builder.send(channel, rng.choice(keys), gap=rng.choice([0, 0, 1, 2]))
+
+    # Wrong-tag beats, one with tlast, between tuples of the same keys
+    tuples(0, 20)
+    builder.foreign_beat(0, keys[0])
+    builder.foreign_beat(0, keys[1], tlast=True)
+    tuples(0, 20)
+    builder.foreign_beat(0, keys[2], tlast=True, flip=0)
+    tuples(0, 10)
+    builder.close(0, keys[3])
+
+    # A channel that sends only an end beat, then a beat that is never taken
+    builder.end_beat(1, gap=3)
+    builder.beat(1, model.make_data(keys[0], builder.value(), builder.query_tag), gap=2)
+
+    # End beats without tlast and with a wrong tag are ignored
+    tuples(2, 15)
+    builder.end_beat(2, tlast=False)
+    tuples(2, 15)
+    builder.foreign_beat(2, 0, tlast=True, marker=1)
+    tuples(2, 15)
+    builder.end_beat(2)
+    for _ in range(5):
+        builder.beat(2, model.make_data(keys[1], builder.value(), builder.query_tag))
+
+    tuples(3, 30)
+    builder.foreign_beat(3, keys[4], tlast=True, marker=1, gap=1)
+    builder.close(3, keys[4], gap=1)
+
+    # Channels 4 and 7 never send tlast and channel 5 sends nothing, so END ends the query.
+    tuples(4, 60)
+    tuples(7, 40)
+    builder.foreign_beat(7, keys[5], tlast=True)
+    tuples(7, 40)
+
+    tuples(6, 25)
+    builder.close(6, keys[6])
+    for _ in range(5):
+        builder.beat(6, model.make_data(keys[6], builder.value(), builder.query_tag))
+
+    quiet = max(b.cycle for b in builder.beats) + 1
+    force_end_cycle = quiet + 64
+    case = builder.finish("tag_end", "wrong tags, end beats and a forced end",
+                          force_end_cycle=force_end_cycle)
+    assert case.result.tuple_counts[1] == 1 and case.result.tuple_counts[5] == 0
+    assert len(case.result.leftovers) == 11
+    return case
+
+
+CASES = [workload, hazards, skewed, tlast_first, tlast_last, tlast_disabled, tlast_none, tag_end]
 
 
 def main():
