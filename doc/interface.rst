@@ -259,8 +259,9 @@ write to a read-only register, completes with ``pslverr`` and changes nothing.
      - ``ERRORS``
      - RW1C, core
      - 0
-     - [7:0] a counter of partition n saturated, [15:8] channel n
-       discarded a beat with a wrong tag
+     - [7:0] partition n lost an increment of a sketch counter or an
+       entry count held at 2^32-1, [15:8] channel n discarded a beat with
+       a wrong tag
    * - 0x040 + 4n
      - ``TUPLE_COUNT`` n
      - R, core
@@ -430,7 +431,8 @@ already synchronized at the top.  ``K`` is the table size (``TABLE_ENTRIES``).
      - A clear is in progress
    * - ``status_saturated``
      - out
-     - One-cycle pulse when a sketch counter, count or error saturates
+     - One-cycle pulse when an increment of a sketch counter or an entry
+       count is lost because the value is already 2^32-1
    * - ``status_tag_error``
      - out
      - One-cycle pulse for each beat discarded for its tag

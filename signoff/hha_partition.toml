@@ -1,0 +1,65 @@
+# Sign-off of the hardened partition
+include = "signoff/hha_partition.limits.toml"
+design = "designs/hha_partition.json"
+
+[files]
+synth = "build/hha_partition/synth/hha_partition.v"
+def = "build/hha_partition/final/hha_partition.def"
+gds = "build/hha_partition/final/hha_partition.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hha_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hha_partition.shift.sdc"]
+
+# Port budgets of the partition, derived in the specification's timing budgets
+[[timing.port]]
+name = ["tuple_*"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["rst_n", "ctrl_*", "walk_*", "probe_*", "status_*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Register files behind their wrappers, with our own models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.6
+macro_mw.fakeregfile_64x64 = 1.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
