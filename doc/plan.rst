@@ -285,8 +285,9 @@ because it could evict a key counted 1023 that would then come back.
 
 Eligibility keeps the victim away from every entry whose payload is still
 being written, so the victim's bucket and payload are current when they are
-read.  It also means that a table that fills while the same few entries are
-busy still finds a victim in a higher bucket.
+read.  Because rule 2 looks for the lowest bucket that holds an eligible
+entry, a table whose lowest bucket is busy still finds a victim in a higher
+one.
 
 Payload
 ~~~~~~~
@@ -533,8 +534,9 @@ registers and every pipeline.
 
 The effects seen from outside are those in the interface specification.
 Inside, a core reset returns the query control, the partitions and the core
-registers to their reset state.  After release the core runs CLEAR, during
-which the APB side reloads the configuration, and then enters IDLE.  An APB
+registers to their reset state.  After release the core runs CLEAR and enters
+IDLE, and the APB side reloads the configuration as soon as it sees the core
+out of reset.  An APB
 reset returns the APB registers, the request channel and ``irq`` to their reset
 state and leaves the core alone, because the core realigns to the reset
 toggles without acting.
@@ -551,8 +553,7 @@ at 10 ns with ``scan_en`` high.
 Every flop is a scan flop, except the two flops of each reset synchronizer.
 Chains hold at most 400 flops.  A partition has 24 chains, which hold up to
 9,600 flops and so cover K = 96, and they carry about 300 flops each at
-K = 64.  The
-top has 20 chains on ``core_clk`` and 4 on ``apb_clk``, so no chain crosses
+K = 64.  The top has 20 chains on ``core_clk`` and 4 on ``apb_clk``, so no chain crosses
 domains.  Each partition's scan ports sit on the die edge beside its tuple
 port, and the top's chains use the north edge above the centre column.
 
@@ -673,26 +674,28 @@ floorplan script snaps it to the row and site grid.
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-The die is 500 x 312 um (1.6:1).  From west to east it holds a 13 um strip,
-two partitions with a 10 um channel between them, the 90 um centre column, two
-more partitions with a 10 um channel, and a 13 um strip on the east edge.  From
+The die is 500 x 312 um (1.6:1).  From west to east it holds an 11 um strip,
+two partitions with a 12 um channel between them, the 90 um centre column, two
+more partitions with a 12 um channel, and an 11 um strip on the east edge.  From
 south to north it holds the bottom row (144 um), the 12 um row channel, the top
-row (144 um) and the 12 um north channel.
+row (144 um) and the 12 um north channel.  Every plain channel is therefore at
+most 12 um wide.
 
 .. code-block:: text
 
-   y=312 +------------------------- north channel --------------------------+
-         |    +-------+  +-------+            +-------+  +-------+    |
-         |    |  P0   |  |  P1   |   centre   |  P2   |  |  P3   |    |
-         |    |  R0   |  |  R0   |   column   |  R0   |  |  R0   |    |
-   y=156 |    +-------+  +-------+            +-------+  +-------+    |
-         |  - - - - - - - - - - row channel - - - - - - - - - - - - - |
-   y=144 |    +-------+  +-------+            +-------+  +-------+    |
-         |    |  P4   |  |  P5   |            |  P6   |  |  P7   |    |
-         |    |  MX   |  |  MX   | +--------+ |  MX   |  |  MX   |    |
-         |    |       |  |       | |keep-out| |       |  |       |    |
-     y=0 +----+-------+--+-------+-+--------+-+-------+--+-------+----+
-         0    13     104 114    205 210  290 295     386 396    487  500
+   y=312 +-------------------------------------------------------------+
+         |                       north channel                         |
+   y=300 |   +--------+ +--------+            +--------+ +--------+    |
+         |   |   P0   | |   P1   |   centre   |   P2   | |   P3   |    |
+         |   |   R0   | |   R0   |   column   |   R0   | |   R0   |    |
+   y=156 |   +--------+ +--------+            +--------+ +--------+    |
+         |                       row channel                           |
+   y=144 |   +--------+ +--------+            +--------+ +--------+    |
+         |   |   P4   | |   P5   |            |   P6   | |   P7   |    |
+    y=60 |   |   MX   | |   MX   | +--------+ |   MX   | |   MX   |    |
+         |   |        | |        | |keep-out| |        | |        |    |
+     y=0 +---+--------+-+--------+-+--------+-+--------+-+--------+----+
+         0   11     102 114    205 210    290 295    386 398    489  500
 
 .. list-table::
    :header-rows: 1
@@ -815,6 +818,9 @@ SLVT stays at or below 32% of the cells at each level, in A0 and B0.
 
 Size
 ----
+
+The cell and flop counts by unit are estimates at K = 64, to be replaced by
+the first synthesis.
 
 .. list-table::
    :header-rows: 1
