@@ -18,6 +18,7 @@ module hha_input_stage (
   output logic [31:0]  hash_value
 );
 
+  logic [30:0] query_tag;
   logic        transfer;
   logic        tag_match;
   logic        last_next;
@@ -27,8 +28,15 @@ module hha_input_stage (
   logic [63:0] i0_key;
   logic [31:0] i0_value;
 
+  // The tag is copied when the query opens and holds, so we register it to keep the
+  // late control input off the tready path. It is loaded at the edge that sees
+  // the open, one cycle before the first beat can transfer.
+  always_ff @(posedge clk) begin
+    query_tag <= tag;
+  end
+
   assign transfer = tuple_tvalid & tuple_tready;
-  assign tag_match = tuple_tdata[126:96] == tag;
+  assign tag_match = tuple_tdata[126:96] == query_tag;
 
   // A wrong tag ignores tlast
   assign last_next = !clear & (last_seen | (transfer & tuple_tlast & tag_match));

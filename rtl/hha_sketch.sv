@@ -13,6 +13,7 @@ module hha_sketch (
   output logic            saturated
 );
 
+  logic              sweep;
   logic [6:0]        clear_address;
   logic [3:0][31:0]  count;
   logic [3:0]        row_saturated;
@@ -20,15 +21,19 @@ module hha_sketch (
   logic [3:0]        pick;
   logic [31:0]       minimum;
 
-  // Clear sweep
+  // Clear sweep. The status output has a flop of its own, away from the
+  // write-port fan-out of the sweep flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sweep <= 1'b0;
       clearing <= 1'b0;
       clear_address <= 7'd0;
     end else if (clear) begin
+      sweep <= 1'b1;
       clearing <= 1'b1;
       clear_address <= 7'd0;
-    end else if (clearing) begin
+    end else if (sweep) begin
+      sweep <= clear_address != 7'd127;
       clearing <= clear_address != 7'd127;
       clear_address <= clear_address + 7'd1;
     end
@@ -42,7 +47,7 @@ module hha_sketch (
       .flush         (clear),
       .hash_valid    (hash_valid),
       .hash_index    (hash_index[r]),
-      .clearing      (clearing),
+      .clearing      (sweep),
       .clear_address (clear_address),
       .count         (count[r]),
       .saturated     (row_saturated[r])

@@ -37,10 +37,11 @@ module hha_sketch_row (
 
   logic        newer_hit;
   logic        older_hit;
+  logic        from_memory;
   logic [5:0]  select_next;
   logic [5:0]  s3_select;
   logic [31:0] current;
-  logic [32:0] incremented;
+  logic [32:0] carry;
   logic [31:0] next_count;
 
   // Stage valid bits
@@ -69,12 +70,13 @@ module hha_sketch_row (
   assign read_enable[0] = s1_valid & !s1_index[8];
   assign read_enable[1] = s1_valid & s1_index[8];
 
-  // S3 write, or the clear sweep
+  // S3 write, or the clear sweep. An empty S3 selects nothing and adds nothing,
+  // so its write data is zero and the clear needs no data multiplexer.
   assign write_enable[0] = clearing | (s3_valid & !s3_index[8]);
   assign write_enable[1] = clearing | (s3_valid & s3_index[8]);
   assign write_address = clearing ? clear_address : s3_index[7:1];
-  assign write_data = clearing ? 64'd0 : {next_count, next_count};
-  assign write_mask = clearing ? {64{1'b1}} : {{32{s3_index[0]}}, {32{!s3_index[0]}}};
+  assign write_data = {next_count, next_count};
+  assign write_mask = {{32{s3_index[0] | clearing}}, {32{!s3_index[0] | clearing}}};
 
   // A bank is clocked for a read or a write, because S1 and S3 often use different banks
   assign bank_enable = read_enable | write_enable;
@@ -107,27 +109,44 @@ module hha_sketch_row (
   // S2 forwarding choice: S3 now is S4 next cycle, S4 now is S5 next cycle
   assign newer_hit = s3_valid & (s3_index == s2_index);
   assign older_hit = s4_valid & (s4_index == s2_index);
-  assign select_next[0] = newer_hit;
-  assign select_next[1] = !newer_hit & older_hit;
-  assign select_next[2] = !newer_hit & !older_hit & !s2_index[8] & !s2_index[0];
-  assign select_next[3] = !newer_hit & !older_hit & !s2_index[8] & s2_index[0];
-  assign select_next[4] = !newer_hit & !older_hit & s2_index[8] & !s2_index[0];
-  assign select_next[5] = !newer_hit & !older_hit & s2_index[8] & s2_index[0];
+  assign from_memory = s2_valid & !newer_hit & !older_hit;
+  assign select_next[0] = s2_valid & newer_hit;
+  assign select_next[1] = s2_valid & !newer_hit & older_hit;
+  assign select_next[2] = from_memory & !s2_index[8] & !s2_index[0];
+  assign select_next[3] = from_memory & !s2_index[8] & s2_index[0];
+  assign select_next[4] = from_memory & s2_index[8] & !s2_index[0];
+  assign select_next[5] = from_memory & s2_index[8] & s2_index[0];
 
   always_ff @(posedge clk) begin
-    s3_select <= select_next;
+    if (!rst_n || flush) begin
+      s3_select <= '0;
+    end else begin
+      s3_select <= select_next;
+    end
   end
 
   // S3 newest value, saturating increment
-  assign current = ({32{s3_select[0]}} & count)
-                 | ({32{s3_select[1]}} & s5_count)
-                 | ({32{s3_select[2]}} & s3_data[0][31:0])
-                 | ({32{s3_select[3]}} & s3_data[0][63:32])
-                 | ({32{s3_select[4]}} & s3_data[1][31:0])
-                 | ({32{s3_select[5]}} & s3_data[1][63:32]);
-  assign incremented = {1'b0, current} + 33'd1;
-  assign next_count = incremented[31:0] | {32{incremented[32]}};
-  assign saturated = s3_valid & incremented[32];
+  // Each select is held four times, one copy per byte, to keep its fan-out low
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      current[8*n +: 8] = ({8{s3_select[0]}} & count[8*n +: 8])
+                        | ({8{s3_select[1]}} & s5_count[8*n +: 8])
+                        | ({8{s3_select[2]}} & s3_data[0][8*n +: 8])
+                        | ({8{s3_select[3]}} & s3_data[0][32 + 8*n +: 8])
+                        | ({8{s3_select[4]}} & s3_data[1][8*n +: 8])
+                        | ({8{s3_select[5]}} & s3_data[1][32 + 8*n +: 8]);
+    end
+  end
+  // Bit i flips when every bit below it is one. Each carry is its own AND so
+  // synthesis builds a shallow tree instead of a ripple chain.
+  always_comb begin
+    for (int i = 0; i < 33; i++) begin
+      carry[i] = s3_valid & (&(current | (32'hFFFF_FFFF << i)));
+    end
+  end
+
+  assign saturated = carry[32];
+  assign next_count = (current ^ carry[31:0]) | {32{saturated}};
 
   // S4 holds the new count, S5 keeps it one cycle more for forwarding
   always_ff @(posedge clk) begin
