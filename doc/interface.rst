@@ -186,8 +186,8 @@ OPEN ends when every enabled channel has seen its last beat, or when software
 writes END.  Two channels that transfer their last beats in the same cycle
 both count.  A query opened with no channel enabled ends at once.  MERGE ends
 when the walk has retired and the last record has entered the result FIFO, and
-CLEAR follows at once.  The query is done when CLEAR has finished and the
-result FIFO is empty.  The core then returns to IDLE and sets
+CLEAR follows at once.  The query is done when CLEAR has finished and every
+record has been transferred on the result port.  The core then returns to IDLE and sets
 ``IRQ_STATUS.done``.
 
 Channel enable, both thresholds and the query tag are copied into the core
@@ -368,7 +368,9 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        release is held with ``pready`` low until the APB logic is out of
        reset, then completes normally.
      - The running query, the core configuration and the core registers are
-       unchanged.  No command is issued to the core.
+       unchanged.  No command is issued to the core.  An access that the core
+       had already served before the APB reset stays in effect, and any other
+       is dropped.
    * - Both
      - As each alone
      - As ``rst_n`` alone
