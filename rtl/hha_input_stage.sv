@@ -28,9 +28,9 @@ module hha_input_stage (
   logic [63:0] i0_key;
   logic [31:0] i0_value;
 
-  // The tag is copied when the query opens and holds, so we register it to keep the
-  // late control input off the tready path. It is loaded at the edge that sees
-  // the open, one cycle before the first beat can transfer.
+  // The top holds the tag through a query, so we register it to keep the late
+  // control input off the tready path. The copy is current from the edge that
+  // sees the open, one cycle before the first beat can transfer.
   always_ff @(posedge clk) begin
     query_tag <= tag;
   end

@@ -126,17 +126,13 @@ module hha_sketch_row (
   end
 
   // S3 newest value, saturating increment
-  // Each select is held four times, one copy per byte, to keep its fan-out low
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      current[8*n +: 8] = ({8{s3_select[0]}} & count[8*n +: 8])
-                        | ({8{s3_select[1]}} & s5_count[8*n +: 8])
-                        | ({8{s3_select[2]}} & s3_data[0][8*n +: 8])
-                        | ({8{s3_select[3]}} & s3_data[0][32 + 8*n +: 8])
-                        | ({8{s3_select[4]}} & s3_data[1][8*n +: 8])
-                        | ({8{s3_select[5]}} & s3_data[1][32 + 8*n +: 8]);
-    end
-  end
+  assign current = ({32{s3_select[0]}} & count)
+                 | ({32{s3_select[1]}} & s5_count)
+                 | ({32{s3_select[2]}} & s3_data[0][31:0])
+                 | ({32{s3_select[3]}} & s3_data[0][63:32])
+                 | ({32{s3_select[4]}} & s3_data[1][31:0])
+                 | ({32{s3_select[5]}} & s3_data[1][63:32]);
+
   // Bit i flips when every bit below it is one. Each carry is its own AND so
   // synthesis builds a shallow tree instead of a ripple chain.
   always_comb begin
