@@ -19,6 +19,6 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 # $(call pnr,script,log)
 pnr = $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
-# pictures come from OpenROAD itself, which draws in batch mode
+# pictures come from OpenROAD itself, which draws without a window
 VIEWER := openroad
-view = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -gui -exit $(1) > $(2) 2>&1
+view = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $(1) > $(2) 2>&1
