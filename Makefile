@@ -1,0 +1,141 @@
+# Implementation flow of hha_partition and hha_top
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+THREADS := 4
+PYTHON := python3
+
+include tools/tools.mk
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := L R
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
+MACROS := fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Flops and latches come from the first Vt only. DFFHQx4 has no scan twin, and scan
+# cells go in after the floorplan. The small xp cells crowd the pins of M1.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* \
+  $(foreach vt,$(wordlist 2,9,$(VTS)),DFF*_$(vt) DHL*_$(vt) DLL*_$(vt))
+
+export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS LEFS DONT_USE
+
+# sources, from the design descriptions; the register-file models are for simulation only
+design_files = $(filter-out models/%,$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null))
+PART_FILES ?= $(call design_files,designs/hha_partition.json)
+TOP_FILES ?= $(call design_files,designs/hha_top.json)
+PART_SDC ?= constraints/hha_partition.func.sdc
+TOP_SDC ?= constraints/hha_top.func.sdc
+TOP_KEEP := u_merge/u_pair* u_merge/u_chain_* u_merge/u_fifo
+
+FLOW_LIB := flow/lib.tcl
+PART := $(BUILD)/hha_partition
+TOP := $(BUILD)/hha_top
+
+# Each stage keeps a list of hashes of its inputs and settings, rewritten only when it
+# changes, so a stage is redone when the content of its inputs changes, not their dates.
+# $(call stage_inputs,stage folder,input files,settings)
+define stage_inputs
+$(1)/inputs.sha: FORCE $(2)
+	@mkdir -p $(1)
+	@{ sha256sum $(2); echo '$(strip $(3))'; } > $(1)/inputs.sha.new
+	@if cmp -s $(1)/inputs.sha.new $(1)/inputs.sha; then rm $(1)/inputs.sha.new; \
+	  else mv $(1)/inputs.sha.new $(1)/inputs.sha; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: all FORCE synth-partition floorplan-partition place-partition abstract-partition \
+  synth-top floorplan-top place-top pictures check-floorplan ci-flow clean
+FORCE:
+
+all: place-partition abstract-partition place-top pictures check-floorplan
+
+# partition
+synth-partition: $(PART)/synth/netlist.v
+floorplan-partition: $(PART)/floorplan/floorplan.odb
+place-partition: $(PART)/place/place.odb
+abstract-partition: $(PART)/abstract/hha_partition.lef
+
+$(eval $(call stage_inputs,$(PART)/synth,$(PART_FILES) $(PART_SDC) $(SYNTH_SCRIPT),\
+  $(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(THREADS)))
+$(PART)/synth/netlist.v: $(PART)/synth/inputs.sha
+	$(call synthesize,hha_partition,$(PART_FILES),$(PART_SDC),,,$(@D))
+
+PART_FLOW = $(FLOW_LIB) flow/hha_partition/setup.tcl $(PART_SDC)
+
+$(eval $(call stage_inputs,$(PART)/floorplan,$(PART)/synth/netlist.v $(PART_FLOW) \
+  flow/hha_partition/floorplan.tcl flow/hha_partition/pdn.tcl,$(PNR_VERSION) $(THREADS)))
+$(PART)/floorplan/floorplan.odb: $(PART)/floorplan/inputs.sha
+	$(call pnr,flow/hha_partition/floorplan.tcl,$(@D)/floorplan.log)
+
+$(eval $(call stage_inputs,$(PART)/place,$(PART)/floorplan/floorplan.odb $(PART_FLOW) \
+  flow/hha_partition/place.tcl,$(PNR_VERSION) $(THREADS)))
+$(PART)/place/place.odb: $(PART)/place/inputs.sha
+	$(call pnr,flow/hha_partition/place.tcl,$(@D)/place.log)
+
+# one session a corner, so each view keeps its own clock-to-output
+ABSTRACT_CORNERS := slow typical fast
+$(eval $(call stage_inputs,$(PART)/abstract,$(PART)/place/place.odb $(PART_FLOW) \
+  flow/hha_partition/abstract.tcl,$(PNR_VERSION)))
+$(PART)/abstract/hha_partition.lef: $(PART)/abstract/inputs.sha
+	for corner in $(ABSTRACT_CORNERS); do \
+	  FLOW_CORNER=$$corner $(call pnr,flow/hha_partition/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; \
+	done
+
+# top
+synth-top: $(TOP)/synth/netlist.v
+floorplan-top: $(TOP)/floorplan/floorplan.odb
+place-top: $(TOP)/place/place.odb
+
+$(eval $(call stage_inputs,$(TOP)/synth,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT),\
+  $(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(TOP_KEEP) $(THREADS)))
+$(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sha
+	$(call synthesize,hha_top,$(TOP_FILES),$(TOP_SDC),hha_partition,$(TOP_KEEP),$(@D))
+
+TOP_FLOW = $(FLOW_LIB) flow/hha_top/setup.tcl $(TOP_SDC) $(PART)/abstract/hha_partition.lef
+
+$(eval $(call stage_inputs,$(TOP)/floorplan,$(TOP)/synth/netlist.v $(TOP_FLOW) \
+  flow/hha_top/floorplan.tcl flow/hha_top/pdn.tcl,$(PNR_VERSION) $(THREADS)))
+$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
+	$(call pnr,flow/hha_top/floorplan.tcl,$(@D)/floorplan.log)
+
+$(eval $(call stage_inputs,$(TOP)/place,$(TOP)/floorplan/floorplan.odb $(TOP_FLOW) \
+  flow/hha_top/place.tcl,$(PNR_VERSION) $(THREADS)))
+$(TOP)/place/place.odb: $(TOP)/place/inputs.sha
+	$(call pnr,flow/hha_top/place.tcl,$(@D)/place.log)
+
+# pictures of the placed levels
+pictures: $(PART)/place/place.png $(TOP)/place/place.png
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	FLOW_DEF=$(BUILD)/$*.def FLOW_PICTURE=$@ FLOW_BLOCK_LEFS='$(if $(findstring hha_top,$*),$(PART)/abstract/hha_partition.lef)' \
+	  $(call view,flow/picture.tcl,$(BUILD)/$*_picture.log)
+
+# floorplan and scan targets on the placed levels
+check-floorplan: $(PART)/place/place.odb $(TOP)/place/place.odb
+	$(PYTHON) scripts/check_floorplan.py --level hha_partition --def $(PART)/place/place.def \
+	  --settings $(PART)/place/settings.json
+	$(PYTHON) scripts/check_floorplan.py --level hha_top --def $(TOP)/place/place.def \
+	  --settings $(TOP)/place/settings.json
+
+# what CI runs of the flow: both levels as far as they go, then the check
+ci-flow:
+	$(MAKE) place-partition abstract-partition place-top
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(PART) $(TOP)

@@ -1,0 +1,109 @@
+# hha_partition floorplan: outline, macros, pins, taps, power grid, scan flops
+source flow/hha_partition/setup.tcl
+
+read_views slow
+read_verilog build/$level/synth/netlist.v
+link_design $level
+read_constraints $core_period
+
+set bank_master fakeregfile_128x64
+set payload_master fakeregfile_64x64
+set banks [instances_of $bank_master]
+set payloads [instances_of $payload_master]
+set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
+set payload_width [um [[[lindex $payloads 0] getMaster] getWidth]]
+set payload_height [um [[[lindex $payloads 0] getMaster] getHeight]]
+
+# Outline. Standard cells (as scan flops) fill 62% of the rows that macros and halos
+# leave. The shape is chosen so that the top, four partitions wide and two high with
+# its channels and centre column, comes out at 1.6:1:
+#   4 W + 2 channel + 2 margin + centre = 1.6 (2 H + north channel + row channel)
+set utilization 0.62
+set halo 2.16
+set strip 10.8
+set channel 12.0
+set margin 6.0
+set centre 90.0
+set top_ratio 1.6
+set cell_area [scanned_cell_area]
+set blocked [expr {2 * ($bank_width + $halo) * (4 * $bank_height + $halo) \
+                 + (2 * $payload_width + 2 * $halo) * ($payload_height + 2 * $halo)}]
+set needed [expr {$cell_area / $utilization + $blocked}]
+set offset [expr {(2 * $channel + 2 * $margin + $centre - $top_ratio * 2 * $channel) / 4}]
+set slope [expr {$top_ratio * 2 / 4}]
+set height [expr {($offset + sqrt($offset ** 2 + 4 * $slope * $needed)) / (2 * $slope)}]
+set least_height [expr {4 * $bank_height + 2 * $halo + 2.16}]
+if {$height < $least_height} {
+  set height $least_height
+}
+set height [snap $height 0.54]
+set width [snap [expr {$needed / $height}] 0.432]
+puts [format "outline %.3f x %.3f um for %.0f um2 of cells (%.0f um2 blocked by macros and halos)" \
+  $width $height $cell_area $blocked]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+  -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# Sketch banks in two columns of four against the east and west edges, hung from the
+# north edge, with their M4 pin edge facing the logic: the west column is mirrored.
+# Each sketch row keeps its two banks together in one column. Macros sit on a 2.16 um
+# grid in y, where rows and the M4 tracks at their pins meet, and on sites in x.
+set column_bottom [snap_down [expr {$height - 4 * $bank_height}] 2.16]
+set east_column [snap_down [expr {$width - $bank_width}] 0.054]
+foreach inst [lrange $banks 0 3] slot {3 2 1 0} {
+  place_block $inst 0 [expr {$column_bottom + $slot * $bank_height}] MY
+}
+foreach inst [lrange $banks 4 7] slot {3 2 1 0} {
+  place_block $inst $east_column [expr {$column_bottom + $slot * $bank_height}] R0
+}
+
+# Pins. Tuple and scan face the die edge (north); the merge interface and the clock
+# face the row channel (south), in the middle, between the payload memories.
+set north_pins [port_names {tuple_tdata* tuple_tvalid tuple_tlast tuple_tready scan_en test_mode}]
+set scan_west {}
+set scan_east {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set side [expr {$chain < $scan_chains / 2 ? "scan_west" : "scan_east"}]
+  lappend $side "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set inputs [port_names {probe_valid probe_key* walk_valid walk_index* ctrl_* rst_n}]
+set outputs [port_names {status_* walk_rvalid walk_entry_valid walk_key* probe_rvalid probe_hit probe_count* probe_error* probe_sum*}]
+set south_pins [concat $inputs $outputs]
+set south_pins [linsert $south_pins [expr {[llength $south_pins] / 2}] clk]
+
+set pin_step 0.096
+set inner_west [expr {$bank_width + $halo}]
+set inner_east [expr {$width - $bank_width - $halo}]
+set middle [expr {$width / 2}]
+set south_span [expr {[llength $south_pins] * $pin_step}]
+place_pin_row $south_pins south [expr {$middle - $south_span / 2}] [expr {$middle + $south_span / 2}] $pin_layers_vertical
+set tuple_span [expr {0.6 * ($inner_east - $inner_west)}]
+place_pin_row $north_pins north [expr {$middle - $tuple_span / 2}] [expr {$middle + $tuple_span / 2}] $pin_layers_vertical
+place_pin_row $scan_west north $inner_west [expr {$middle - $tuple_span / 2 - 1}] $pin_layers_vertical
+place_pin_row $scan_east north [expr {$middle + $tuple_span / 2 + 1}] $inner_east $pin_layers_vertical
+
+# Payload memories back to back in the middle, just above the strip of rows that holds
+# the merge pins' registers, each with its pins facing its own update logic
+set payload_west [snap_down [expr {$middle - $payload_width}] 0.054]
+place_block [lindex $payloads 0] $payload_west $strip R0
+place_block [lindex $payloads 1] [snap [expr {$payload_west + $payload_width}] 0.054] $strip MY
+
+# taps, every 25 um, and on short rows beside macros
+insert_taps $tap_master $halo $halo 25
+
+source flow/hha_partition/pdn.tcl
+
+# Utilization as the rows stand
+set rows [row_area]
+puts [format "rows %.0f um2, cells %.0f um2, utilization %.3f" $rows $cell_area [expr {$cell_area / $rows}]]
+set settings [open [stage_dir floorplan]/settings.json w]
+puts $settings [format {{"utilization_target": %.3f, "cell_area_um2": %.1f, "row_area_um2": %.1f, "width_um": %.3f, "height_um": %.3f, "halo_um": %.3f}} \
+  $utilization $cell_area $rows $width $height $halo]
+close $settings
+
+swap_scan_flops scan_en
+
+save_stage floorplan

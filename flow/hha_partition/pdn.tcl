@@ -1,0 +1,23 @@
+# hha_partition power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# The M6 straps become the block's supply pins, which the top reaches from M7.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The register files bring their supplies out on M4 rails, crossed by the core's M5 straps.
+define_pdn_grid -name memories -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
