@@ -1,0 +1,1308 @@
+// Self-checking testbench of hha_top: case replay, registers, resets and throughput
+module hha_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int BEAT_LIMIT = 1 << 18;
+  localparam int RECORD_LIMIT = 4096;
+  localparam int WAIT_LIMIT = 12;
+  localparam int ERROR_LIMIT = 20;
+  localparam real PCLK_PERIOD = 10.0;
+  localparam real PCLK_PHASE = 3.1415;
+  localparam real RESET_LENGTH = 8 * PCLK_PERIOD;
+
+  // Register offsets
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] CHANNEL_ENABLE = 12'h004;
+  localparam logic [11:0] ADMIT_THRESHOLD = 12'h008;
+  localparam logic [11:0] OUTPUT_THRESHOLD = 12'h00C;
+  localparam logic [11:0] QUERY_TAG = 12'h010;
+  localparam logic [11:0] IRQ_ENABLE = 12'h014;
+  localparam logic [11:0] IRQ_STATUS = 12'h018;
+  localparam logic [11:0] CORE_STATE = 12'h01C;
+  localparam logic [11:0] STATUS = 12'h020;
+  localparam logic [11:0] ERRORS = 12'h024;
+  localparam logic [11:0] TUPLE_COUNT = 12'h040;
+  localparam logic [11:0] RECORD_COUNT = 12'h060;
+
+  localparam logic [31:0] COMMAND_OPEN = 32'h1;
+  localparam logic [31:0] COMMAND_END = 32'h2;
+  localparam logic [31:0] COMMAND_CLEAR = 32'h4;
+
+  localparam logic [2:0] PHASE_IDLE = 3'd0;
+  localparam logic [2:0] PHASE_OPEN = 3'd1;
+  localparam logic [2:0] PHASE_CLEAR = 3'd4;
+
+  localparam logic [167:0] BEAT_END = {168{1'b1}};
+  localparam logic [195:0] RECORD_END = {196{1'b1}};
+  localparam logic [31:0] NO_FORCE_END = 32'hFFFF_FFFF;
+
+  // Pins
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+
+  logic [7:0]        tuple_tvalid;
+  logic [7:0][127:0] tuple_tdata;
+  logic [7:0]        tuple_tlast;
+  logic [7:0]        tuple_tready;
+
+  logic         result_tvalid;
+  logic         result_tready;
+  logic [191:0] result_tdata;
+  logic         result_tlast;
+
+  logic [11:0] paddr;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [31:0] pwdata;
+  logic [3:0]  pstrb;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        irq;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [215:0] scan_in;
+  logic [215:0] scan_out;
+
+  hha_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tuple0_tvalid  (tuple_tvalid[0]),
+    .tuple0_tready  (tuple_tready[0]),
+    .tuple0_tdata   (tuple_tdata[0]),
+    .tuple0_tlast   (tuple_tlast[0]),
+    .tuple1_tvalid  (tuple_tvalid[1]),
+    .tuple1_tready  (tuple_tready[1]),
+    .tuple1_tdata   (tuple_tdata[1]),
+    .tuple1_tlast   (tuple_tlast[1]),
+    .tuple2_tvalid  (tuple_tvalid[2]),
+    .tuple2_tready  (tuple_tready[2]),
+    .tuple2_tdata   (tuple_tdata[2]),
+    .tuple2_tlast   (tuple_tlast[2]),
+    .tuple3_tvalid  (tuple_tvalid[3]),
+    .tuple3_tready  (tuple_tready[3]),
+    .tuple3_tdata   (tuple_tdata[3]),
+    .tuple3_tlast   (tuple_tlast[3]),
+    .tuple4_tvalid  (tuple_tvalid[4]),
+    .tuple4_tready  (tuple_tready[4]),
+    .tuple4_tdata   (tuple_tdata[4]),
+    .tuple4_tlast   (tuple_tlast[4]),
+    .tuple5_tvalid  (tuple_tvalid[5]),
+    .tuple5_tready  (tuple_tready[5]),
+    .tuple5_tdata   (tuple_tdata[5]),
+    .tuple5_tlast   (tuple_tlast[5]),
+    .tuple6_tvalid  (tuple_tvalid[6]),
+    .tuple6_tready  (tuple_tready[6]),
+    .tuple6_tdata   (tuple_tdata[6]),
+    .tuple6_tlast   (tuple_tlast[6]),
+    .tuple7_tvalid  (tuple_tvalid[7]),
+    .tuple7_tready  (tuple_tready[7]),
+    .tuple7_tdata   (tuple_tdata[7]),
+    .tuple7_tlast   (tuple_tlast[7]),
+    .result_tvalid  (result_tvalid),
+    .result_tready  (result_tready),
+    .result_tdata   (result_tdata),
+    .result_tlast   (result_tlast),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .paddr          (paddr),
+    .psel           (psel),
+    .penable        (penable),
+    .pwrite         (pwrite),
+    .pwdata         (pwdata),
+    .pstrb          (pstrb),
+    .prdata         (prdata),
+    .pready         (pready),
+    .pslverr        (pslverr),
+    .irq            (irq),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run options
+  string test_name;
+  string case_list;
+  real   core_period;
+  real   core_high;
+  real   core_low;
+  int    stall_percent;
+  int    seed;
+  int    error_count;
+  bit    checks_on;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  // Clocks
+  // Both generators copy the outputs of their domain just before the rising
+  // edge, so every check sees the values that the edge samples.
+  logic [7:0]   tready_sampled;
+  logic         result_valid_sampled;
+  logic [191:0] result_data_sampled;
+  logic         result_last_sampled;
+  logic         core_reset_sampled;
+  logic         pready_sampled;
+  logic         pslverr_sampled;
+  logic [31:0]  prdata_sampled;
+  logic         irq_sampled;
+  real          last_pclk_edge;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.833333;
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    core_low = core_period - core_high;
+    forever begin
+      #(core_low);
+      tready_sampled = tuple_tready;
+      result_valid_sampled = result_tvalid;
+      result_data_sampled = result_tdata;
+      result_last_sampled = result_tlast;
+      core_reset_sampled = !rst_n;
+      clk = 1'b1;
+      #(core_high);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_PHASE);
+    forever begin
+      pready_sampled = pready;
+      pslverr_sampled = pslverr;
+      prdata_sampled = prdata;
+      irq_sampled = irq;
+      last_pclk_edge = $realtime;
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  // Case files
+  logic [31:0]  config_words [5];
+  logic [167:0] beat_words [BEAT_LIMIT];
+  logic [195:0] record_words [RECORD_LIMIT];
+  logic [31:0]  expect_words [8];
+  int           beat_total;
+  int           record_total;
+
+  logic [7:0]  case_enable;
+  logic [31:0] case_admit;
+  logic [31:0] case_output;
+  logic [30:0] case_tag;
+  logic [31:0] case_force_end;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    foreach (config_words[i]) config_words[i] = '1;
+    foreach (expect_words[i]) expect_words[i] = '1;
+    for (int i = 0; i < BEAT_LIMIT; i++) beat_words[i] = BEAT_END;
+    for (int i = 0; i < RECORD_LIMIT; i++) record_words[i] = RECORD_END;
+    $readmemh({folder, "config.hex"}, config_words);
+    $readmemh({folder, "beats.hex"}, beat_words);
+    $readmemh({folder, "records.hex"}, record_words);
+    $readmemh({folder, "expect.hex"}, expect_words);
+
+    beat_total = 0;
+    while (beat_total < BEAT_LIMIT && beat_words[beat_total] != BEAT_END) beat_total++;
+    record_total = 0;
+    while (record_total < RECORD_LIMIT && record_words[record_total] != RECORD_END) record_total++;
+    if (beat_total == BEAT_LIMIT) fail({"no end line in beats of ", name});
+    if (record_total == RECORD_LIMIT) fail({"no end line in records of ", name});
+
+    case_enable = config_words[0][7:0];
+    case_admit = config_words[1];
+    case_output = config_words[2];
+    case_tag = config_words[3][30:0];
+    case_force_end = config_words[4];
+    $display("case %s: %0d beats, %0d records, enable %02h, tag %08h, force end %0d",
+             name, beat_total, record_total, case_enable, case_tag, $signed(case_force_end));
+  endtask
+
+  function automatic logic [31:0] beat_cycle(input int index);
+    return beat_words[index][167:136];
+  endfunction
+
+  function automatic int beat_channel(input int index);
+    return int'(beat_words[index][135:132]);
+  endfunction
+
+  // Tuple channels and the bench's own view of the query
+  bit          query_armed;
+  bit          query_started;
+  bit          open_running;
+  bit          beats_frozen;
+  bit          end_requested;
+  int          query_cycle;
+  logic [7:0]  query_enable;
+  logic [30:0] query_tag;
+  logic [7:0]  last_seen;
+  logic [7:0]  tag_error_seen;
+  int unsigned beats_seen [8];
+  int          beat_queue [8][$];
+  longint      core_cycle;
+  longint      first_transfer;
+  longint      last_transfer;
+  longint      transfer_total;
+
+  int unsigned     true_count [longint unsigned];
+  longint unsigned true_sum [longint unsigned];
+  bit              reported [longint unsigned];
+
+  bit          compare_records;
+  int          record_index;
+  int          last_flags;
+  bit          result_ready_drive;
+  bit          result_stalled;
+  logic [191:0] result_stalled_data;
+  logic        result_stalled_last;
+
+  task automatic arm_query(input logic [7:0] enable, input logic [30:0] tag, input bit compare);
+    true_count.delete();
+    true_sum.delete();
+    reported.delete();
+    foreach (beat_queue[n]) beat_queue[n].delete();
+    for (int i = 0; i < beat_total; i++) beat_queue[beat_channel(i) & 7].push_back(i);
+    foreach (beats_seen[n]) beats_seen[n] = 0;
+    query_enable = enable;
+    query_tag = tag;
+    last_seen = '0;
+    query_started = 1'b0;
+    open_running = 1'b0;
+    end_requested = 1'b0;
+    beats_frozen = 1'b0;
+    query_cycle = 0;
+    first_transfer = -1;
+    last_transfer = -1;
+    transfer_total = 0;
+    compare_records = compare;
+    record_index = 0;
+    last_flags = 0;
+    query_armed = 1'b1;
+  endtask
+
+  // Leftover beats are dropped once the query is over or the core is reset
+  task automatic disarm_query();
+    query_armed = 1'b0;
+    query_started = 1'b0;
+    open_running = 1'b0;
+    beats_frozen = 1'b0;
+    foreach (beat_queue[n]) beat_queue[n].delete();
+  endtask
+
+  // Drive each cycle's beats at the falling edge, once tready of the cycle is known
+  always @(negedge clk) begin
+    if (query_armed && !beats_frozen) begin
+      if (!query_started && rst_n && (tuple_tready & query_enable) != 8'd0) begin
+        if ((tuple_tready & query_enable) != query_enable)
+          fail($sformatf("enabled channels %02h did not open together (tready %02h)", query_enable, tuple_tready));
+        query_started = 1'b1;
+        open_running = 1'b1;
+        query_cycle = 0;
+      end
+      for (int n = 0; n < 8; n++) begin
+        if (query_started && beat_queue[n].size() != 0 && beat_cycle(beat_queue[n][0]) <= 32'(query_cycle)) begin
+          tuple_tvalid[n] <= 1'b1;
+          tuple_tdata[n] <= beat_words[beat_queue[n][0]][127:0];
+          tuple_tlast[n] <= beat_words[beat_queue[n][0]][128];
+        end else begin
+          tuple_tvalid[n] <= 1'b0;
+          tuple_tlast[n] <= 1'b0;
+        end
+      end
+    end else if (!beats_frozen) begin
+      tuple_tvalid <= '0;
+      tuple_tlast <= '0;
+    end
+
+    if (stall_percent == 0) result_ready_drive = 1'b1;
+    else result_ready_drive = ($urandom % 100) >= stall_percent;
+    result_tready <= result_ready_drive;
+  end
+
+  task automatic accept_beat(input int n);
+    int              index;
+    logic [127:0]    data;
+    longint unsigned key;
+    index = beat_queue[n].pop_front();
+    data = beat_words[index][127:0];
+    key = data[63:0];
+    beats_seen[n]++;
+    transfer_total++;
+    if (first_transfer < 0) first_transfer = core_cycle;
+    last_transfer = core_cycle;
+    if (beat_cycle(index) != 32'(query_cycle))
+      fail($sformatf("channel %0d beat of cycle %0d transferred in cycle %0d", n, beat_cycle(index), query_cycle));
+    if (data[126:96] == query_tag) begin
+      if (!data[127]) begin
+        if (true_count.exists(key)) begin
+          true_count[key]++;
+          true_sum[key] += 64'(data[95:64]);
+        end else begin
+          true_count[key] = 1;
+          true_sum[key] = 64'(data[95:64]);
+        end
+      end
+      if (beat_words[index][128]) last_seen[n] = 1'b1;
+    end else begin
+      tag_error_seen[n] = 1'b1;
+    end
+  endtask
+
+  task automatic accept_record();
+    longint unsigned key;
+    longint unsigned count;
+    longint unsigned bound;
+    longint unsigned sum;
+    longint unsigned truth;
+    longint unsigned truth_sum;
+    key = result_data_sampled[63:0];
+    count = 64'(result_data_sampled[95:64]);
+    bound = 64'(result_data_sampled[127:96]);
+    sum = result_data_sampled[191:128];
+    truth = true_count.exists(key) ? 64'(true_count[key]) : 64'd0;
+    truth_sum = true_sum.exists(key) ? true_sum[key] : 64'd0;
+
+    if (!query_armed) fail($sformatf("record %h outside a query", result_data_sampled));
+
+    // Invariants against the true occurrences
+    if (reported.exists(key)) fail($sformatf("key %h reported twice", key));
+    reported[key] = 1'b1;
+    if (count < truth) fail($sformatf("key %h undercounted: count %0d, true %0d", key, count, truth));
+    if (bound <= count && count - bound > truth)
+      fail($sformatf("key %h: count %0d minus error %0d exceeds true count %0d", key, count, bound, truth));
+    if (sum > truth_sum) fail($sformatf("key %h: sum %0d exceeds the true sum %0d", key, sum, truth_sum));
+
+    if (compare_records) begin
+      if (record_index >= record_total) begin
+        fail($sformatf("record %0d not expected: %h last %b", record_index, result_data_sampled, result_last_sampled));
+      end else if (record_words[record_index][191:0] != result_data_sampled
+                   || record_words[record_index][192] != result_last_sampled) begin
+        fail($sformatf("record %0d is %b %h, expected %b %h", record_index, result_last_sampled, result_data_sampled,
+                       record_words[record_index][192], record_words[record_index][191:0]));
+      end
+    end
+    if (result_last_sampled) last_flags++;
+    record_index++;
+  endtask
+
+  // Transfers and protocol checks at the rising edge
+  always @(posedge clk) begin
+    core_cycle++;
+
+    if (checks_on) begin
+      if (core_reset_sampled) begin
+        if (tready_sampled != 8'd0) fail($sformatf("tready %02h during core reset", tready_sampled));
+        if (result_valid_sampled) fail("result_tvalid during core reset");
+      end else begin
+        if (!query_armed && tready_sampled != 8'd0)
+          fail($sformatf("tready %02h outside a query", tready_sampled));
+        if (query_armed && (tready_sampled & ~query_enable) != 8'd0)
+          fail($sformatf("tready %02h on a disabled channel (enable %02h)", tready_sampled, query_enable));
+        if ((tready_sampled & last_seen) != 8'd0)
+          fail($sformatf("tready %02h after the last beat (last %02h)", tready_sampled, last_seen));
+        if (open_running && !end_requested && (tready_sampled & query_enable) != (query_enable & ~last_seen))
+          fail($sformatf("tready %02h fell during OPEN (enable %02h, last %02h)", tready_sampled, query_enable, last_seen));
+      end
+
+      // AXI4-Stream: a stalled record stays put
+      if (result_stalled && !core_reset_sampled) begin
+        if (!result_valid_sampled) fail("result_tvalid fell before the record was taken");
+        else if (result_data_sampled != result_stalled_data || result_last_sampled != result_stalled_last)
+          fail("result record changed while stalled");
+      end
+    end
+
+    if (!core_reset_sampled) begin
+      for (int n = 0; n < 8; n++) begin
+        if (tuple_tvalid[n] && tready_sampled[n]) begin
+          if (query_armed) accept_beat(n);
+          else fail($sformatf("channel %0d took a beat outside a query", n));
+        end
+      end
+      if (result_valid_sampled && result_ready_drive) accept_record();
+    end
+
+    result_stalled = !core_reset_sampled && result_valid_sampled && !result_ready_drive;
+    result_stalled_data = result_data_sampled;
+    result_stalled_last = result_last_sampled;
+
+    if (open_running && (last_seen & query_enable) == query_enable) open_running = 1'b0;
+    if (query_started && !beats_frozen) query_cycle++;
+  end
+
+  // APB master
+  logic [31:0] apb_data;
+  bit          apb_error;
+  int          apb_waits;
+  bit          apb_abandoned;
+  bit          apb_start_now;
+  real         apb_setup_edge;
+  real         apb_done_edge;
+  real         presetn_fall;
+  real         presetn_rise;
+
+  // An access is driven at falling edges and completes at the rising edge
+  // where pready is high. A presetn assertion during it abandons it.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe);
+    real started;
+    int  limit;
+    // Normally the setup phase starts at a falling edge; right after a reset
+    // release the bench starts it at once so that the next edge samples it.
+    if (apb_start_now) apb_start_now = 1'b0;
+    else @(negedge pclk);
+    started = $realtime;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'h0;
+    pstrb = write ? strobe : 4'h0;
+    apb_setup_edge = last_pclk_edge + PCLK_PERIOD;
+    apb_waits = 0;
+    apb_abandoned = 1'b0;
+    apb_error = 1'b0;
+    apb_data = 'x;
+    @(posedge pclk);
+    if (presetn_fall > started) begin
+      apb_abandoned = 1'b1;
+    end else begin
+      @(negedge pclk);
+      penable = 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (presetn_fall > started) begin
+          apb_abandoned = 1'b1;
+          break;
+        end
+        if (presetn && pready_sampled) break;
+        if (presetn) apb_waits++;
+        // The APB logic leaves reset a few cycles after presetn rises
+        limit = ($realtime - presetn_rise < 6 * PCLK_PERIOD) ? WAIT_LIMIT + 4 : WAIT_LIMIT;
+        if (presetn && apb_waits > limit + 4) begin
+          fail($sformatf("APB access to %03h never completed", address));
+          break;
+        end
+      end
+      if (!apb_abandoned) begin
+        apb_data = prdata_sampled;
+        apb_error = pslverr_sampled;
+        if (apb_waits > limit) fail($sformatf("APB access to %03h waited %0d cycles", address, apb_waits));
+      end
+    end
+    psel <= 1'b0;
+    penable <= 1'b0;
+    apb_done_edge = $realtime;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    apb_access(1'b1, address, data, strobe);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address);
+    apb_access(1'b0, address, 32'h0, 4'h0);
+  endtask
+
+  function automatic string register_name(input logic [11:0] address);
+    case (address & 12'hFFC)
+      CONTROL:          return "CONTROL";
+      CHANNEL_ENABLE:   return "CHANNEL_ENABLE";
+      ADMIT_THRESHOLD:  return "ADMIT_THRESHOLD";
+      OUTPUT_THRESHOLD: return "OUTPUT_THRESHOLD";
+      QUERY_TAG:        return "QUERY_TAG";
+      IRQ_ENABLE:       return "IRQ_ENABLE";
+      IRQ_STATUS:       return "IRQ_STATUS";
+      CORE_STATE:       return "CORE_STATE";
+      STATUS:           return "STATUS";
+      ERRORS:           return "ERRORS";
+      RECORD_COUNT:     return "RECORD_COUNT";
+      default:          return $sformatf("register %03h", address);
+    endcase
+  endfunction
+
+  // Checked accesses
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    apb_write(address, data, strobe);
+    if (apb_abandoned || apb_error) fail($sformatf("write of %08h to %s failed", data, register_name(address)));
+  endtask
+
+  task automatic write_error(input logic [11:0] address, input logic [31:0] data);
+    apb_write(address, data);
+    if (apb_abandoned || !apb_error) fail($sformatf("write of %08h to %s completed without pslverr", data, register_name(address)));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
+    apb_read(address);
+    if (apb_abandoned || apb_error) fail($sformatf("read of %s failed", register_name(address)));
+    else if ((apb_data & mask) != (value & mask))
+      fail($sformatf("%s reads %08h, expected %08h", register_name(address), apb_data, value));
+  endtask
+
+  task automatic read_error(input logic [11:0] address);
+    apb_read(address);
+    if (apb_abandoned || !apb_error) fail($sformatf("read of %s completed without pslverr", register_name(address)));
+  endtask
+
+  task automatic expect_no_wait(input logic [11:0] address);
+    if (apb_waits != 0) fail($sformatf("access to %s had %0d wait states", register_name(address), apb_waits));
+  endtask
+
+  // Resets
+  task automatic pulse_core_reset(input real length);
+    rst_n = 1'b0;
+    if (query_armed) begin
+      beats_frozen = 1'b1;
+      open_running = 1'b0;
+    end
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(input real length);
+    presetn = 1'b0;
+    presetn_fall = $realtime;
+    psel = 1'b0;
+    penable = 1'b0;
+    #(length);
+    presetn = 1'b1;
+    presetn_rise = $realtime;
+  endtask
+
+  task automatic pulse_both_resets(input real length);
+    fork
+      pulse_core_reset(length);
+      pulse_apb_reset(length);
+    join
+  endtask
+
+  // The aborted query leaves beats with the scan engines, which the bench drops
+  task automatic drop_aborted_query();
+    disarm_query();
+    tuple_tvalid = '0;
+    tuple_tlast = '0;
+  endtask
+
+  // Wait for the core to leave reset and finish its CLEAR
+  task automatic wait_core_idle(input int limit = 400);
+    int tries;
+    tries = 0;
+    forever begin
+      apb_read(STATUS);
+      if (!apb_abandoned && !apb_error && apb_data[2:0] == PHASE_IDLE) break;
+      tries++;
+      if (tries > limit) begin
+        fail("core never reached IDLE");
+        break;
+      end
+    end
+  endtask
+
+  // Queries
+  int irq_enabled;
+
+  task automatic configure(input logic [7:0] enable, input logic [31:0] admit, input logic [31:0] output_threshold,
+                           input logic [30:0] tag);
+    write_ok(CHANNEL_ENABLE, 32'(enable));
+    write_ok(ADMIT_THRESHOLD, admit);
+    write_ok(OUTPUT_THRESHOLD, output_threshold);
+    write_ok(QUERY_TAG, 32'(tag));
+  endtask
+
+  task automatic open_query(input logic [7:0] enable, input logic [30:0] tag, input bit compare);
+    arm_query(enable, tag, compare);
+    write_ok(CONTROL, COMMAND_OPEN);
+  endtask
+
+  // Waits for IRQ_STATUS.done, writing END at the case's cycle if it has one
+  task automatic wait_query_done(input logic [31:0] force_end, input int limit_cycles);
+    int cycles;
+    bit done;
+    bit all_last;
+    cycles = 0;
+    done = 1'b0;
+    while (!done) begin
+      if (force_end != NO_FORCE_END && !end_requested && query_started && 32'(query_cycle) >= force_end) begin
+        end_requested = 1'b1;
+        all_last = (last_seen & query_enable) == query_enable;
+        apb_write(CONTROL, COMMAND_END);
+        if (apb_abandoned) fail("END abandoned");
+        else if (all_last && !apb_error) fail("END accepted after every channel had seen its last beat");
+        else if (!all_last && apb_error && (last_seen & query_enable) != query_enable)
+          fail("END rejected during OPEN");
+      end
+      if (irq_enabled != 0) begin
+        @(posedge pclk);
+        done = irq_sampled;
+      end else begin
+        apb_read(IRQ_STATUS);
+        done = !apb_error && apb_data[0];
+      end
+      cycles++;
+      if (cycles > limit_cycles) begin
+        fail("query never became done");
+        break;
+      end
+    end
+  endtask
+
+  // End of query: records, counts, interrupt and errors
+  task automatic check_query_end(input bit check_counts);
+    logic [7:0] errors_expected;
+    if (compare_records) begin
+      if (record_index != record_total) fail($sformatf("%0d records received, %0d expected", record_index, record_total));
+    end
+    if (last_flags != (record_index != 0 ? 1 : 0))
+      fail($sformatf("%0d records with tlast among %0d", last_flags, record_index));
+    errors_expected = tag_error_seen;
+    disarm_query();
+
+    for (int n = 0; n < 8; n++) begin
+      apb_read(TUPLE_COUNT + 12'(4 * n));
+      if (apb_error) fail($sformatf("TUPLE_COUNT %0d read failed", n));
+      else if (apb_data != beats_seen[n])
+        fail($sformatf("TUPLE_COUNT %0d reads %0d, %0d beats transferred", n, apb_data, beats_seen[n]));
+      if (check_counts && beats_seen[n] != expect_words[n])
+        fail($sformatf("channel %0d transferred %0d beats, the case expects %0d", n, beats_seen[n], expect_words[n]));
+    end
+    read_expect(RECORD_COUNT, 32'(record_index));
+    read_expect(STATUS, 32'(PHASE_IDLE), 32'h7);
+    read_expect(ERRORS, {16'h0, errors_expected, 8'h00}, 32'h0000_FFFF);
+    if (errors_expected != 8'd0) begin
+      write_ok(ERRORS, 32'h0000_FFFF);
+      read_expect(ERRORS, 32'h0, 32'h0000_FFFF);
+      tag_error_seen = '0;
+    end
+
+    read_expect(IRQ_STATUS, 32'h1, 32'h1);
+    expect_no_wait(IRQ_STATUS);
+    @(posedge pclk);
+    if (irq_sampled != (irq_enabled != 0)) fail($sformatf("irq is %b with done set and IRQ_ENABLE %0d", irq_sampled, irq_enabled));
+    write_ok(IRQ_STATUS, 32'h1);
+    read_expect(IRQ_STATUS, 32'h0, 32'h1);
+    @(posedge pclk);
+    if (irq_sampled) fail("irq still high after IRQ_STATUS was cleared");
+  endtask
+
+  task automatic run_case(input string name, input int limit_cycles = 20000);
+    load_case(name);
+    configure(case_enable, case_admit, case_output, case_tag);
+    open_query(case_enable, case_tag, 1'b1);
+    wait_query_done(case_force_end, limit_cycles + beat_total);
+    check_query_end(1'b1);
+  endtask
+
+  // A small query built by the bench: on channel 0 keys A B A A (last), on
+  // channel 1 an end beat, and on channel 2 a wrong tag with tlast before its
+  // end beat. With OUTPUT_THRESHOLD 3 only A is reported.
+  longint unsigned probe_key;
+
+  task automatic build_probe_query(input logic [30:0] tag);
+    logic [63:0] key_b;
+    probe_key = {$urandom, $urandom};
+    key_b = ~probe_key;
+    beat_words[0] = {32'd0, 4'd0, 3'd0, 1'b0, 1'b0, tag, 32'd1, probe_key};
+    beat_words[1] = {32'd0, 4'd1, 3'd0, 1'b1, 1'b1, tag, 32'd0, 64'd0};
+    beat_words[2] = {32'd0, 4'd2, 3'd0, 1'b1, 1'b0, ~tag, 32'd1, probe_key};
+    beat_words[3] = {32'd1, 4'd0, 3'd0, 1'b0, 1'b0, tag, 32'd1, key_b};
+    beat_words[4] = {32'd1, 4'd2, 3'd0, 1'b1, 1'b1, tag, 32'd0, 64'd0};
+    beat_words[5] = {32'd2, 4'd0, 3'd0, 1'b0, 1'b0, tag, 32'd1, probe_key};
+    beat_words[6] = {32'd3, 4'd0, 3'd0, 1'b1, 1'b0, tag, 32'd1, probe_key};
+    beat_words[7] = BEAT_END;
+    beat_total = 7;
+    record_total = 1;
+    expect_words = '{32'd4, 32'd1, 32'd2, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+  endtask
+
+  task automatic run_probe_query(input logic [30:0] tag);
+    build_probe_query(tag);
+    open_query(8'h07, tag, 1'b0);
+    wait_query_done(NO_FORCE_END, 4000);
+    if (record_index != 1 || !reported.exists(probe_key))
+      fail($sformatf("probe query with tag %08h gave %0d records", tag, record_index));
+    check_query_end(1'b1);
+  endtask
+
+  // Start of day: both resets from time zero
+  task automatic reset_at_start();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    presetn_fall = 0.0;
+    presetn_rise = 0.0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    pstrb = '0;
+    tuple_tvalid = '0;
+    tuple_tdata = '0;
+    tuple_tlast = '0;
+    result_tready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    core_cycle = 0;
+    tag_error_seen = '0;
+    disarm_query();
+    #(50.3);
+    checks_on = 1'b1;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    #(2.7);
+    presetn = 1'b1;
+    presetn_rise = $realtime;
+    wait_core_idle();
+  endtask
+
+  // Cases named in +cases=, separated by commas
+  task automatic split_cases(input string list, output string names [$]);
+    int from;
+    names.delete();
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > from) names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endtask
+
+  // Workload: result_tready high, throughput over the OPEN phase
+  task automatic test_workload(input string names [$]);
+    string name;
+    real   rate;
+    name = names.size() != 0 ? names[0] : "workload";
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+    run_case(name);
+    if (last_transfer < first_transfer || transfer_total == 0) begin
+      fail("no transfer in the workload");
+    end else begin
+      rate = real'(transfer_total) / real'(last_transfer - first_transfer + 1);
+      $display("%0d transfers in %0d cycles", transfer_total, last_transfer - first_transfer + 1);
+      $display("FIGURE tuples_per_cycle %0.2f", rate);
+    end
+  endtask
+
+  // Every case folder named, in order
+  task automatic test_cases(input string names [$]);
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+    if (names.size() == 0) fail("no case named with +cases=");
+    foreach (names[i]) run_case(names[i]);
+  endtask
+
+  // Waits until the running query has reached its cycle
+  task automatic wait_open_cycle(input int cycle);
+    int limit;
+    limit = 0;
+    while (!(query_started && query_cycle >= cycle) && limit < 100000) begin
+      @(posedge clk);
+      limit++;
+    end
+    if (limit >= 100000) fail($sformatf("query never reached cycle %0d", cycle));
+  endtask
+
+  function automatic int middle_cycle();
+    int last;
+    last = beat_total > 0 ? int'(beat_cycle(beat_total - 1)) : 0;
+    return last / 2;
+  endfunction
+
+  // Polls CORE_STATE until it reads the value
+  task automatic wait_core_state(input bit value, input int limit = 40);
+    int tries;
+    tries = 0;
+    forever begin
+      apb_read(CORE_STATE);
+      if (apb_error) fail("CORE_STATE read failed");
+      expect_no_wait(CORE_STATE);
+      if (apb_data[0] == value) break;
+      tries++;
+      if (tries > limit) begin
+        fail($sformatf("CORE_STATE never read %0d", value));
+        break;
+      end
+    end
+  endtask
+
+  // Core registers after a core reset
+  task automatic expect_core_registers_clear();
+    for (int n = 0; n < 8; n++) read_expect(TUPLE_COUNT + 12'(4 * n), 32'h0);
+    read_expect(RECORD_COUNT, 32'h0);
+    read_expect(STATUS, 32'h0);
+    read_expect(ERRORS, 32'h0);
+  endtask
+
+  // APB registers after an APB reset
+  task automatic expect_apb_registers_clear();
+    read_expect(CONTROL, 32'h0);
+    read_expect(CHANNEL_ENABLE, 32'h0);
+    read_expect(ADMIT_THRESHOLD, 32'h0);
+    read_expect(OUTPUT_THRESHOLD, 32'h0);
+    read_expect(QUERY_TAG, 32'h0);
+    read_expect(IRQ_ENABLE, 32'h0);
+    read_expect(IRQ_STATUS, 32'h0);
+  endtask
+
+  task automatic expect_configuration(input logic [7:0] enable, input logic [31:0] admit,
+                                      input logic [31:0] output_threshold, input logic [30:0] tag);
+    read_expect(CHANNEL_ENABLE, 32'(enable));
+    read_expect(ADMIT_THRESHOLD, admit);
+    read_expect(OUTPUT_THRESHOLD, output_threshold);
+    read_expect(QUERY_TAG, 32'(tag));
+  endtask
+
+  // Registers, commands and the order of accesses
+  task automatic test_registers(input string names [$]);
+    logic [11:0] unmapped [10];
+    logic [11:0] writable [5];
+    logic [31:0] masks [5];
+    logic [31:0] patterns [4];
+    int unsigned count_low;
+    int unsigned count_high;
+    logic [7:0]  last_before;
+    bit          open_before;
+    string       name;
+
+    // Reset values
+    read_expect(CONTROL, 32'h0);
+    for (int i = 0; i < 7; i++) begin
+      read_expect(CHANNEL_ENABLE + 12'(4 * i), 32'h0);
+      expect_no_wait(CHANNEL_ENABLE + 12'(4 * i));
+    end
+    read_expect(CORE_STATE, 32'h0, 32'h1);
+    expect_core_registers_clear();
+    @(posedge pclk);
+    if (irq_sampled) fail("irq high after reset");
+
+    // Read and write
+    writable = '{CHANNEL_ENABLE, ADMIT_THRESHOLD, OUTPUT_THRESHOLD, QUERY_TAG, IRQ_ENABLE};
+    masks = '{32'h0000_00FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h7FFF_FFFF, 32'h0000_0001};
+    patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+    foreach (writable[r]) begin
+      foreach (patterns[p]) begin
+        write_ok(writable[r], patterns[p]);
+        read_expect(writable[r], patterns[p] & masks[r]);
+      end
+    end
+    read_expect(CONTROL, 32'h0);
+
+    // Byte strobes, and address bits 1:0 ignored
+    write_ok(ADMIT_THRESHOLD, 32'hFFFF_FFFF);
+    write_ok(ADMIT_THRESHOLD, 32'h1234_5678, 4'b0101);
+    read_expect(ADMIT_THRESHOLD, 32'hFF34_FF78);
+    write_ok(ADMIT_THRESHOLD, 32'h0000_0000, 4'b1010);
+    read_expect(ADMIT_THRESHOLD, 32'h0034_0078);
+    write_ok(ADMIT_THRESHOLD, 32'hFFFF_FFFF, 4'b0000);
+    read_expect(ADMIT_THRESHOLD, 32'h0034_0078);
+    write_ok(CHANNEL_ENABLE, 32'h0000_00FF, 4'b1110);
+    read_expect(CHANNEL_ENABLE, 32'h0000_0000);
+    write_ok(QUERY_TAG, 32'hFFFF_FFFF, 4'b1000);
+    read_expect(QUERY_TAG, 32'h7F00_0000);
+    write_ok(OUTPUT_THRESHOLD + 12'h3, 32'hCAFE_F00D);
+    read_expect(OUTPUT_THRESHOLD + 12'h1, 32'hCAFE_F00D);
+
+    // Unmapped addresses and read-only registers change nothing
+    unmapped = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h064, 12'h068, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      read_error(unmapped[i]);
+      write_error(unmapped[i], 32'hFFFF_FFFF);
+    end
+    write_error(CORE_STATE, 32'hFFFF_FFFF);
+    write_error(STATUS, 32'hFFFF_FFFF);
+    write_error(TUPLE_COUNT, 32'hFFFF_FFFF);
+    write_error(TUPLE_COUNT + 12'h1C, 32'hFFFF_FFFF);
+    write_error(RECORD_COUNT, 32'hFFFF_FFFF);
+    expect_configuration(8'h00, 32'h0034_0078, 32'hCAFE_F00D, 31'h7F00_0000);
+    read_expect(IRQ_ENABLE, 32'h0);
+    read_expect(IRQ_STATUS, 32'h0);
+    read_expect(CORE_STATE, 32'h0);
+    expect_core_registers_clear();
+
+    // Commands in IDLE
+    write_error(CONTROL, COMMAND_END);
+    write_error(CONTROL, 32'h3);
+    write_error(CONTROL, 32'h5);
+    write_error(CONTROL, 32'h6);
+    write_error(CONTROL, 32'h7);
+    write_ok(CONTROL, 32'h0);
+    read_expect(STATUS, 32'(PHASE_IDLE), 32'h7);
+
+    // CLEAR runs for at least 128 cycles, so an OPEN right behind it is refused
+    write_ok(CONTROL, COMMAND_CLEAR);
+    write_error(CONTROL, COMMAND_OPEN);
+    wait_core_idle();
+    read_expect(IRQ_STATUS, 32'h0);
+
+    // A wrong tag with tlast and a probe query
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+    configure(8'h07, 32'h0, 32'h3, 31'h11);
+    run_probe_query(31'h11);
+
+    // Configuration written back to back behind stale values, then OPEN at once
+    name = names.size() != 0 ? names[0] : "workload";
+    load_case(name);
+    configure(~case_enable, 32'hFFFF_FFFF, 32'hFFFF_FFFF, ~case_tag);
+    write_ok(IRQ_ENABLE, 32'h0);
+    irq_enabled = 0;
+    arm_query(case_enable, case_tag, 1'b1);
+    write_ok(CHANNEL_ENABLE, 32'(case_enable));
+    write_ok(ADMIT_THRESHOLD, case_admit);
+    write_ok(OUTPUT_THRESHOLD, case_output);
+    write_ok(QUERY_TAG, 32'(case_tag));
+    write_ok(CONTROL, COMMAND_OPEN);
+
+    // Reads while counting, and commands refused in OPEN
+    for (int i = 0; i < 8 && open_running; i++) begin
+      count_low = beats_seen[i];
+      apb_read(TUPLE_COUNT + 12'(4 * i));
+      count_high = beats_seen[i];
+      if (apb_error) fail("TUPLE_COUNT read during OPEN failed");
+      else if (apb_data < count_low || apb_data > count_high)
+        fail($sformatf("TUPLE_COUNT %0d reads %0d while %0d to %0d beats were transferred", i, apb_data, count_low, count_high));
+    end
+    if (open_running) begin
+      last_before = last_seen;
+      apb_read(STATUS);
+      if (apb_error) fail("STATUS read during OPEN failed");
+      else if (open_running && apb_data[2:0] != PHASE_OPEN) fail($sformatf("STATUS reads phase %0d in OPEN", apb_data[2:0]));
+      else if ((apb_data[15:8] & ~last_seen) != 8'd0 || (last_before & ~apb_data[15:8]) != 8'd0)
+        fail($sformatf("STATUS last flags %02h, bench saw %02h to %02h", apb_data[15:8], last_before, last_seen));
+    end else begin
+      $display("note: case %s left OPEN before the reads while counting", name);
+    end
+    if (!irq_sampled) begin
+      open_before = query_armed;
+      write_error(CONTROL, COMMAND_OPEN);
+      write_error(CONTROL, COMMAND_CLEAR);
+      write_ok(QUERY_TAG, 32'(case_tag + 31'd1));
+    end
+    wait_query_done(case_force_end, 20000 + beat_total);
+
+    // IRQ_STATUS is write-one-to-clear and irq follows IRQ_ENABLE
+    read_expect(IRQ_STATUS, 32'h1);
+    @(posedge pclk);
+    if (irq_sampled) fail("irq high with IRQ_ENABLE clear");
+    write_ok(IRQ_ENABLE, 32'h1);
+    @(posedge pclk);
+    if (!irq_sampled) fail("irq low with done and IRQ_ENABLE set");
+    write_ok(IRQ_STATUS, 32'h0);
+    read_expect(IRQ_STATUS, 32'h1);
+    write_ok(IRQ_STATUS, 32'hFFFF_FFFE);
+    read_expect(IRQ_STATUS, 32'h1);
+    write_ok(IRQ_ENABLE, 32'h0);
+    @(posedge pclk);
+    if (irq_sampled) fail("irq high after IRQ_ENABLE was cleared");
+    check_query_end(1'b1);
+
+    // The write made during the query is used by the next one
+    load_case(name);
+    configure(case_enable, case_admit, case_output, case_tag + 31'd1);
+    for (int i = 0; i < beat_total; i++) beat_words[i][126:96] = case_tag + 31'd1;
+    open_query(case_enable, case_tag + 31'd1, 1'b1);
+    wait_query_done(case_force_end, 20000 + beat_total);
+    check_query_end(1'b1);
+  endtask
+
+  // Core reset alone, at the minimum length in mid-traffic and longer in IDLE
+  task automatic test_core_reset(input string names [$]);
+    string       name;
+    logic [30:0] tag;
+    name = names.size() != 0 ? names[0] : "workload";
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+
+    load_case(name);
+    configure(case_enable, case_admit, case_output, case_tag);
+    open_query(case_enable, case_tag, 1'b1);
+    wait_open_cycle(middle_cycle());
+    #(0.3 * core_period);
+    pulse_core_reset(RESET_LENGTH);
+
+    // The first access after the release: the core is still in reset or in CLEAR
+    apb_start_now = 1'b1;
+    write_error(CONTROL, COMMAND_OPEN);
+    apb_read(STATUS);
+    if (!apb_error && apb_data[2:0] != PHASE_CLEAR)
+      fail($sformatf("STATUS reads phase %0d just after a core reset", apb_data[2:0]));
+    drop_aborted_query();
+    wait_core_state(1'b0);
+    wait_core_idle();
+    expect_core_registers_clear();
+    read_expect(IRQ_STATUS, 32'h0);
+    expect_configuration(case_enable, case_admit, case_output, case_tag);
+
+    // Same configuration, reloaded by the core after its reset
+    open_query(case_enable, case_tag, 1'b1);
+    wait_query_done(case_force_end, 20000 + beat_total);
+    check_query_end(1'b1);
+
+    // A long reset in IDLE: what the APB side sees meanwhile
+    configure(8'h07, 32'h0, 32'h3, 31'h21);
+    #(1.7);
+    rst_n = 1'b0;
+    apb_start_now = 1'b1;
+    read_error(STATUS);
+    wait_core_state(1'b1);
+    write_ok(QUERY_TAG, 32'h22);
+    read_expect(QUERY_TAG, 32'h22);
+    write_error(CONTROL, COMMAND_OPEN);
+    read_error(TUPLE_COUNT);
+    read_error(ERRORS);
+    read_expect(CORE_STATE, 32'h1, 32'h1);
+    wait (last_pclk_edge > 0.0);
+    #(3.3);
+    rst_n = 1'b1;
+    wait_core_state(1'b0);
+    wait_core_idle();
+    run_probe_query(31'h22);
+
+    // A configuration write in flight when the core reset is asserted
+    fork
+      begin
+        apb_write(QUERY_TAG, 32'h23);
+      end
+      begin
+        @(posedge psel);
+        #(PCLK_PERIOD + 0.4);
+        pulse_core_reset(RESET_LENGTH);
+      end
+    join
+    if (apb_abandoned) fail("write abandoned by a core reset");
+    apb_read(QUERY_TAG);
+    tag = apb_data[30:0];
+    if (tag != 31'h23 && tag != 31'h22) fail($sformatf("QUERY_TAG reads %08h", apb_data));
+    wait_core_state(1'b0);
+    wait_core_idle();
+    run_probe_query(tag);
+  endtask
+
+  // APB reset alone in mid-query: the query goes on untouched
+  task automatic test_apb_reset(input string names [$]);
+    string name;
+    bit    irq_after;
+    name = names.size() != 0 ? names[0] : "workload";
+
+    // Leave done set so that irq is high when the reset comes
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+    configure(8'h07, 32'h0, 32'h3, 31'h31);
+    build_probe_query(31'h31);
+    open_query(8'h03 | 8'h04, 31'h31, 1'b0);
+    wait_query_done(NO_FORCE_END, 4000);
+    disarm_query();
+
+    load_case(name);
+    configure(case_enable, case_admit, case_output, case_tag);
+    open_query(case_enable, case_tag, 1'b1);
+    wait_open_cycle(middle_cycle());
+    if (!irq_sampled) fail("irq low with done set before the APB reset");
+
+    // A core read is in flight when presetn is asserted
+    fork
+      apb_read(STATUS);
+      begin
+        @(posedge psel);
+        #(PCLK_PERIOD + 1.9);
+        pulse_apb_reset(RESET_LENGTH);
+      end
+      begin
+        #(1.9 * PCLK_PERIOD + RESET_LENGTH);
+        irq_after = irq;
+      end
+    join
+    if (!apb_abandoned) fail("access not abandoned by presetn");
+    if (irq_after) fail("irq still high at the end of the APB reset");
+
+    // First access after the release, held until the APB logic is out of reset
+    apb_start_now = 1'b1;
+    read_expect(CHANNEL_ENABLE, 32'h0);
+    expect_apb_registers_clear();
+    read_expect(CORE_STATE, 32'h0, 32'h1);
+    @(posedge pclk);
+    if (irq_sampled) fail("irq high after the APB reset");
+
+    // No command reached the core, so the query ends with every record
+    irq_enabled = 0;
+    wait_query_done(case_force_end, 20000 + beat_total);
+    check_query_end(1'b1);
+
+    // The next query after reprogramming
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+    configure(8'h07, 32'h0, 32'h3, 31'h32);
+    run_probe_query(31'h32);
+  endtask
+
+  // Both resets together in mid-query
+  task automatic test_both_resets(input string names [$]);
+    string name;
+    name = names.size() != 0 ? names[0] : "workload";
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+
+    load_case(name);
+    configure(case_enable, case_admit, case_output, case_tag);
+    open_query(case_enable, case_tag, 1'b1);
+    wait_open_cycle(middle_cycle());
+    #(0.6 * core_period);
+    pulse_both_resets(RESET_LENGTH);
+
+    apb_start_now = 1'b1;
+    write_ok(CHANNEL_ENABLE, 32'(case_enable));
+    drop_aborted_query();
+    read_expect(CHANNEL_ENABLE, 32'(case_enable));
+    read_expect(ADMIT_THRESHOLD, 32'h0);
+    read_expect(OUTPUT_THRESHOLD, 32'h0);
+    read_expect(QUERY_TAG, 32'h0);
+    read_expect(IRQ_ENABLE, 32'h0);
+    read_expect(IRQ_STATUS, 32'h0);
+    wait_core_state(1'b0);
+    wait_core_idle();
+    expect_core_registers_clear();
+
+    write_ok(IRQ_ENABLE, 32'h1);
+    configure(case_enable, case_admit, case_output, case_tag);
+    open_query(case_enable, case_tag, 1'b1);
+    wait_query_done(case_force_end, 20000 + beat_total);
+    check_query_end(1'b1);
+  endtask
+
+  // A reset released in every cycle of a configuration write, core then APB
+  task automatic test_sweep();
+    real         t0;
+    real         release_time;
+    int          duration;
+    int          first;
+    int          last;
+    bit          write_error_seen;
+    logic [30:0] tag;
+    logic [30:0] previous;
+
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+    configure(8'h07, 32'h0, 32'h3, 31'h40);
+    run_probe_query(31'h40);
+
+    // Length of an undisturbed write, in pclk cycles
+    write_ok(QUERY_TAG, 32'h41);
+    duration = int'((apb_done_edge - apb_setup_edge) / PCLK_PERIOD + 0.5);
+    $display("a configuration write takes %0d pclk cycles", duration);
+    previous = 31'h41;
+
+    first = -int'(PCLK_PERIOD / core_period);
+    last = int'((duration + 2) * PCLK_PERIOD / core_period);
+    for (int k = first; k <= last; k++) begin
+      tag = 31'h100 + 31'(k - first);
+      t0 = last_pclk_edge + PCLK_PERIOD * $ceil((RESET_LENGTH + 3.0 * PCLK_PERIOD) / PCLK_PERIOD);
+      release_time = t0 + k * core_period + 0.37 * core_period;
+      fork
+        begin
+          #(release_time - RESET_LENGTH - $realtime);
+          pulse_core_reset(RESET_LENGTH);
+        end
+        begin
+          #(t0 - 0.75 * PCLK_PERIOD - $realtime);
+          apb_write(QUERY_TAG, 32'(tag));
+          write_error_seen = apb_error;
+          if (apb_setup_edge - t0 > 0.01 || t0 - apb_setup_edge > 0.01) fail("sweep write started off its edge");
+        end
+      join
+      apb_read(QUERY_TAG);
+      if (!write_error_seen && apb_data[30:0] != tag)
+        fail($sformatf("core reset at %0d: QUERY_TAG reads %08h after a good write of %08h", k, apb_data, tag));
+      else if (apb_data[30:0] != tag && apb_data[30:0] != previous)
+        fail($sformatf("core reset at %0d: QUERY_TAG reads %08h", k, apb_data));
+      previous = apb_data[30:0];
+      wait_core_state(1'b0);
+      wait_core_idle();
+      run_probe_query(previous);
+    end
+
+    first = -2;
+    last = duration + 2;
+    for (int k = first; k <= last; k++) begin
+      tag = 31'h200 + 31'(k - first);
+      t0 = last_pclk_edge + PCLK_PERIOD * $ceil((RESET_LENGTH + 3.0 * PCLK_PERIOD) / PCLK_PERIOD);
+      release_time = t0 + k * PCLK_PERIOD + 0.37 * PCLK_PERIOD;
+      fork
+        begin
+          #(release_time - RESET_LENGTH - $realtime);
+          pulse_apb_reset(RESET_LENGTH);
+        end
+        begin
+          #(t0 - 0.75 * PCLK_PERIOD - $realtime);
+          apb_write(QUERY_TAG, 32'(tag));
+          if (apb_abandoned || apb_error) fail($sformatf("APB reset at %0d: write failed", k));
+        end
+      join
+      read_expect(QUERY_TAG, 32'(tag));
+      read_expect(CHANNEL_ENABLE, 32'h0);
+      write_ok(CHANNEL_ENABLE, 32'h07);
+      write_ok(ADMIT_THRESHOLD, 32'h0);
+      write_ok(OUTPUT_THRESHOLD, 32'h3);
+      write_ok(IRQ_ENABLE, 32'h1);
+      run_probe_query(tag);
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 2000.0;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.1f us", limit_us);
+    $finish;
+  end
+
+  initial begin
+    string names [$];
+    error_count = 0;
+    checks_on = 1'b0;
+    irq_enabled = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_list)) case_list = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+    void'($urandom(seed));
+    split_cases(case_list, names);
+
+    reset_at_start();
+    case (test_name)
+      "workload":   test_workload(names);
+      "cases":      test_cases(names);
+      "registers":  test_registers(names);
+      "core_reset": test_core_reset(names);
+      "apb_reset":  test_apb_reset(names);
+      "both_reset": test_both_resets(names);
+      "sweep":      test_sweep();
+      default:      fail({"unknown test ", test_name});
+    endcase
+
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
