@@ -208,8 +208,8 @@ module hha_apb_regs (
   end
 
   // Responses come from registers only, because the APB budgets leave no time
-  // for a path from the request pins to the response pins.
-  assign pready  = rst_n && ready_reg;
+  // for a path from the request pins, or from presetn, to the response pins.
+  assign pready  = ready_reg;
   assign pslverr = error_reg;
   assign prdata  = rdata_reg;
 

@@ -124,19 +124,9 @@ module hha_core_regs (
     .commit  (request_commit)
   );
 
-  // Payload capture
+  // Payload capture. It has no reset because every use waits for a commit.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      captured_load             <= 1'b0;
-      captured_command          <= 3'd0;
-      captured_errors_clear     <= 16'd0;
-      captured_read             <= 1'b0;
-      captured_select           <= 4'd0;
-      captured_enable           <= 8'd0;
-      captured_admit_threshold  <= 32'd0;
-      captured_output_threshold <= 32'd0;
-      captured_tag              <= 31'd0;
-    end else if (request_capture) begin
+    if (request_capture) begin
       captured_load             <= request_load;
       captured_command          <= request_command;
       captured_errors_clear     <= request_errors_clear;
@@ -207,8 +197,6 @@ module hha_core_regs (
       record_sent_reg <= 1'b0;
       saturated_reg   <= 8'd0;
       tag_error_reg   <= 8'd0;
-      tuple_count     <= '0;
-      record_count    <= 32'd0;
       errors          <= 16'd0;
     end else begin
       transfer_reg    <= transfer;
@@ -216,24 +204,28 @@ module hha_core_regs (
       saturated_reg   <= saturated;
       tag_error_reg   <= tag_error;
 
-      for (int n = 0; n < 8; n++) begin
-        if (query_open) begin
-          tuple_count[n] <= 32'd0;
-        end else if (transfer_reg[n] && (tuple_count[n] != 32'hffff_ffff)) begin
-          tuple_count[n] <= tuple_count[n] + 32'd1;
-        end
-      end
-
-      if (query_open) begin
-        record_count <= 32'd0;
-      end else if (record_sent_reg && (record_count != 32'hffff_ffff)) begin
-        record_count <= record_count + 32'd1;
-      end
-
       // A new event wins over a write of 1 in the same cycle
       errors <= (errors & ~errors_clear) | {tag_error_reg, saturated_reg};
     end
   end
+
+  for (genvar n = 0; n < 8; n++) begin : g_tuple_count
+    hha_ctrl_counter u_counter (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .clear     (query_open),
+      .increment (transfer_reg[n]),
+      .count     (tuple_count[n])
+    );
+  end
+
+  hha_ctrl_counter u_record_counter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (query_open),
+    .increment (record_sent_reg),
+    .count     (record_count)
+  );
 
   // Read multiplexer
   always_comb begin

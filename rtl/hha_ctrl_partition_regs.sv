@@ -1,7 +1,7 @@
 // Control and status registers placed beside one partition
 module hha_ctrl_partition_regs (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
 
   // From query control
   input  logic        open,
@@ -37,14 +37,14 @@ module hha_ctrl_partition_regs (
   output logic        transfer
 );
 
-  // Reset distribution stage
+  // Reset distribution stage for the partition and for the registers here
   always_ff @(posedge clk) begin
-    partition_rst_n <= rst_n;
+    partition_rst_n <= core_rst_n;
   end
 
   // Controls, clock on from reset so that the partition takes its reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!partition_rst_n) begin
       ctrl_open      <= 1'b0;
       ctrl_enable    <= 1'b0;
       ctrl_clock_on  <= 1'b1;
@@ -63,7 +63,7 @@ module hha_ctrl_partition_regs (
 
   // Status
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!partition_rst_n) begin
       last      <= 1'b0;
       idle      <= 1'b0;
       clearing  <= 1'b0;

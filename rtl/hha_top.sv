@@ -73,6 +73,10 @@ module hha_top #(
   logic              core_rst_n;
   logic              apb_rst_n;
   logic              merge_rst_n;
+  logic              control_rst_n;
+  logic              registers_rst_n;
+  logic              apb_control_rst_n;
+  logic              result_rst_n;
   logic [7:0]        tuple_tvalid;
   logic [7:0]        tuple_tready;
   logic [7:0][127:0] tuple_tdata;
@@ -157,6 +161,14 @@ module hha_top #(
     .rst_out_n (core_rst_n)
   );
 
+  // A synchronizer of its own beside the result port gate, so that path stays short
+  hha_reset_sync u_result_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (result_rst_n)
+  );
+
   hha_reset_sync u_apb_reset_sync (
     .clk       (pclk),
     .rst_in_n  (presetn),
@@ -164,8 +176,21 @@ module hha_top #(
     .rst_out_n (apb_rst_n)
   );
 
+  // Reset distribution stages; the synchronizer itself drives only these and the port gates
   always_ff @(posedge clk) begin
     merge_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    control_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    registers_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge pclk) begin
+    apb_control_rst_n <= apb_rst_n;
   end
 
   // Tuple channels
@@ -216,7 +241,7 @@ module hha_top #(
   for (genvar n = 0; n < 8; n++) begin : g_partition
     hha_ctrl_partition_regs u_ctrl (
       .clk              (clk),
-      .rst_n            (core_rst_n),
+      .core_rst_n       (core_rst_n),
       .open             (query_ctrl_open),
       .enable           (query_ctrl_enable[n]),
       .clock_on         (query_ctrl_clock_on),
@@ -565,12 +590,12 @@ module hha_top #(
     .result_tlast     (result_tlast)
   );
 
-  assign result_tvalid = merge_result_tvalid && core_rst_n;
+  assign result_tvalid = merge_result_tvalid && result_rst_n;
 
   // Query control
   hha_query_ctrl u_query_ctrl (
     .clk                     (clk),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (control_rst_n),
     .command_open            (command_open),
     .command_end             (command_end),
     .command_clear           (command_clear),
@@ -601,7 +626,7 @@ module hha_top #(
   // Core registers and the core end of the crossing
   hha_core_regs u_core_regs (
     .clk                      (clk),
-    .rst_n                    (core_rst_n),
+    .rst_n                    (registers_rst_n),
     .apb_reset_state          (apb_reset_state),
     .core_reset_state         (core_reset_state),
     .request_toggle           (request_toggle),
@@ -639,7 +664,7 @@ module hha_top #(
   // APB registers and the APB end of the crossing
   hha_apb_regs u_apb_regs (
     .pclk                    (pclk),
-    .rst_n                   (apb_rst_n),
+    .rst_n                   (apb_control_rst_n),
     .paddr                   (paddr),
     .psel                    (psel),
     .penable                 (penable),
