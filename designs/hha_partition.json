@@ -1,0 +1,87 @@
+{
+  "top": "hha_partition",
+  "files": [
+    "rtl/hha_clock_gate.sv",
+    "rtl/hha_rf128x64.sv",
+    "rtl/hha_rf64x64.sv",
+    "rtl/hha_hash.sv",
+    "rtl/hha_input_stage.sv",
+    "rtl/hha_sketch_row.sv",
+    "rtl/hha_sketch.sv",
+    "rtl/hha_cam.sv",
+    "rtl/hha_victim_first.sv",
+    "rtl/hha_victim_scan.sv",
+    "rtl/hha_victim.sv",
+    "rtl/hha_payload.sv",
+    "rtl/hha_table.sv",
+    "rtl/hha_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833333,
+      "target_ns": 0.833333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hha_top_tb",
+    "files": [
+      "rtl/hha_sync.sv",
+      "rtl/hha_reset_sync.sv",
+      "rtl/hha_cdc_toggle_rx.sv",
+      "rtl/hha_ctrl_counter.sv",
+      "rtl/hha_apb_regs.sv",
+      "rtl/hha_core_regs.sv",
+      "rtl/hha_query_ctrl.sv",
+      "rtl/hha_ctrl_partition_regs.sv",
+      "rtl/hha_pair_add.sv",
+      "rtl/hha_chain_add.sv",
+      "rtl/hha_result_fifo.sv",
+      "rtl/hha_merge_result_port.sv",
+      "rtl/hha_merge.sv",
+      "rtl/hha_top.sv",
+      "tb/hha_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload +cases=workload",
+      "+test=cases +cases=hazards",
+      "+test=cases +cases=skewed,tlast_first,tlast_last",
+      "+test=cases +cases=tlast_disabled,tlast_none,tag_end +stall=30 +seed=3",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_reset",
+      "+test=sweep"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/hha_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hha_partition.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
