@@ -39,7 +39,6 @@ module hha_apb_regs (
 );
 
   typedef enum logic [2:0] {
-    STATE_SETTLE,
     STATE_IDLE,
     STATE_LOCAL,
     STATE_LAUNCH,
@@ -65,10 +64,11 @@ module hha_apb_regs (
   localparam logic [3:0] SELECT_STATUS       = 4'd9;
   localparam logic [3:0] SELECT_ERRORS       = 4'd10;
 
-  localparam int SETTLE_CYCLES = 4;
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
 
   state_t      state;
   logic [1:0]  settle_count;
+  logic        settling;
   logic [1:0]  hold;
   logic        serving_access;
   logic        reload_pending;
@@ -110,7 +110,9 @@ module hha_apb_regs (
     .q     (acknowledge_synced)
   );
 
-  assign done_realign = core_reset_seen || (state == STATE_SETTLE);
+  // The done synchronizer shows the core's toggle only a few cycles after reset
+  assign settling = (settle_count != SETTLE_CYCLES);
+  assign done_realign = core_reset_seen || settling;
 
   hha_cdc_toggle_rx u_done_rx (
     .clk     (pclk),
@@ -215,7 +217,7 @@ module hha_apb_regs (
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      state                   <= STATE_SETTLE;
+      state                   <= STATE_IDLE;
       settle_count            <= 2'd0;
       hold                    <= 2'd0;
       serving_access          <= 1'b0;
@@ -241,6 +243,9 @@ module hha_apb_regs (
     end else begin
       apb_reset_state <= 1'b0;
       core_reset_last <= core_reset_seen;
+      if (settling) begin
+        settle_count <= settle_count + 2'd1;
+      end
       irq <= irq_status && irq_enable;
 
       if (core_released) begin
@@ -255,13 +260,6 @@ module hha_apb_regs (
       end
 
       case (state)
-        STATE_SETTLE: begin
-          settle_count <= settle_count + 2'd1;
-          if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
-            state <= STATE_IDLE;
-          end
-        end
-
         STATE_IDLE: begin
           if (psel) begin
             // Local registers
@@ -307,11 +305,10 @@ module hha_apb_regs (
           end
         end
 
+        // One cycle only, so that an abandoned transfer leaves no answer behind
         STATE_LOCAL: begin
-          if (psel && penable) begin
-            ready_reg <= 1'b0;
-            state     <= STATE_IDLE;
-          end
+          ready_reg <= 1'b0;
+          state     <= STATE_IDLE;
         end
 
         // The payload settled one cycle before the toggle moves
@@ -343,10 +340,8 @@ module hha_apb_regs (
         end
 
         STATE_RESPOND: begin
-          if (psel && penable) begin
-            ready_reg <= 1'b0;
-            state     <= STATE_IDLE;
-          end
+          ready_reg <= 1'b0;
+          state     <= STATE_IDLE;
         end
 
         default: begin
