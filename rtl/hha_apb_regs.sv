@@ -147,7 +147,7 @@ module hha_apb_regs (
           access_core  = !command_multiple && !core_reset_seen;
         end
       end else if (is_config) begin
-        // While the core is in reset the write is only stored; the reload carries it
+        // While the core is in reset the write is only stored, and the reload carries it
         access_core = !core_reset_seen;
       end else if (word == WORD_ERRORS) begin
         access_error = core_reset_seen;

@@ -176,7 +176,7 @@ module hha_top #(
     .rst_out_n (apb_rst_n)
   );
 
-  // Reset distribution stages; the synchronizer itself drives only these and the port gates
+  // Reset distribution stages, so that the synchronizer drives only these and the port gates
   always_ff @(posedge clk) begin
     merge_rst_n <= core_rst_n;
   end
