@@ -32,9 +32,9 @@ foreach box [setting SYNTH_BLACKBOXES] {
 read_rtl -top $top -ignore_assertions {*}$boxes [setting SYNTH_FILES]
 
 # hierarchy that placement groups by
-set kept [setting SYNTH_KEEP_INSTANCES]
+set kept [setting SYNTH_KEEP_MODULES]
 if {$kept ne ""} {
-  set_keep_hierarchy -as_named $kept
+  set_keep_hierarchy $kept
 }
 
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]

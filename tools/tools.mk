@@ -5,9 +5,9 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
-# $(call synthesize,top,files,sdc,blackboxes,kept instances,out dir)
+# $(call synthesize,top,files,sdc,blackboxes,kept modules,out dir)
 synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' \
-  SYNTH_BLACKBOXES='$(4)' SYNTH_KEEP_INSTANCES='$(5)' SYNTH_OUT_DIR='$(6)' \
+  SYNTH_BLACKBOXES='$(4)' SYNTH_KEEP_MODULES='$(5)' SYNTH_OUT_DIR='$(6)' \
   SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' SYNTH_LEFS='$(LEFS)' \
   SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) \
   $(SYNTH) $(SYNTH_SCRIPT) > $(6)/synth.log 2>&1
