@@ -29,12 +29,14 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 
-# Flops and latches come from the first Vt only. DFFHQx4 has no scan twin, and scan
-# cells go in after the floorplan. The small xp cells crowd the pins of M1.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* \
-  $(foreach vt,$(wordlist 2,9,$(VTS)),DFF*_$(vt) DHL*_$(vt) DLL*_$(vt))
+# Flops and latches come from the first Vt only, DFFHQx4 has no scan twin, and the small
+# xp cells crowd the pins of M1. Scan cells go in after the floorplan, so synthesis
+# bars them too.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
+  $(foreach vt,$(wordlist 2,9,$(VTS)),DFF*_$(vt) SDF*_$(vt) DHL*_$(vt) DLL*_$(vt))
+DONT_USE := $(LAYOUT_DONT_USE) SDF*
 
-export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS LEFS DONT_USE
+export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS LEFS LAYOUT_DONT_USE
 
 # sources, from the design descriptions; the register-file models are for simulation only
 design_files = $(filter-out models/%,$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null))
@@ -42,7 +44,8 @@ PART_FILES ?= $(call design_files,designs/hha_partition.json)
 TOP_FILES ?= $(call design_files,designs/hha_top.json)
 PART_SDC ?= constraints/hha_partition.func.sdc
 TOP_SDC ?= constraints/hha_top.func.sdc
-TOP_KEEP := u_merge/u_pair* u_merge/u_chain_* u_merge/u_fifo
+# modules of u_merge.u_pair*, u_merge.u_chain_* and u_merge.u_fifo, which placement groups
+TOP_KEEP := hha_pair_add hha_chain_add hha_result_fifo
 
 FLOW_LIB := flow/lib.tcl
 PART := $(BUILD)/hha_partition
@@ -79,12 +82,12 @@ $(PART)/synth/netlist.v: $(PART)/synth/inputs.sha
 PART_FLOW = $(FLOW_LIB) flow/hha_partition/setup.tcl $(PART_SDC)
 
 $(eval $(call stage_inputs,$(PART)/floorplan,$(PART)/synth/netlist.v $(PART_FLOW) \
-  flow/hha_partition/floorplan.tcl flow/hha_partition/pdn.tcl,$(PNR_VERSION) $(THREADS)))
+  flow/hha_partition/floorplan.tcl flow/hha_partition/pdn.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS)))
 $(PART)/floorplan/floorplan.odb: $(PART)/floorplan/inputs.sha
 	$(call pnr,flow/hha_partition/floorplan.tcl,$(@D)/floorplan.log)
 
 $(eval $(call stage_inputs,$(PART)/place,$(PART)/floorplan/floorplan.odb $(PART_FLOW) \
-  flow/hha_partition/place.tcl,$(PNR_VERSION) $(THREADS)))
+  flow/hha_partition/place.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS)))
 $(PART)/place/place.odb: $(PART)/place/inputs.sha
 	$(call pnr,flow/hha_partition/place.tcl,$(@D)/place.log)
 
@@ -110,12 +113,12 @@ $(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sha
 TOP_FLOW = $(FLOW_LIB) flow/hha_top/setup.tcl $(TOP_SDC) $(PART)/abstract/hha_partition.lef
 
 $(eval $(call stage_inputs,$(TOP)/floorplan,$(TOP)/synth/netlist.v $(TOP_FLOW) \
-  flow/hha_top/floorplan.tcl flow/hha_top/pdn.tcl,$(PNR_VERSION) $(THREADS)))
+  flow/hha_top/floorplan.tcl flow/hha_top/pdn.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS)))
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
 	$(call pnr,flow/hha_top/floorplan.tcl,$(@D)/floorplan.log)
 
 $(eval $(call stage_inputs,$(TOP)/place,$(TOP)/floorplan/floorplan.odb $(TOP_FLOW) \
-  flow/hha_top/place.tcl,$(PNR_VERSION) $(THREADS)))
+  flow/hha_top/place.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS)))
 $(TOP)/place/place.odb: $(TOP)/place/inputs.sha
 	$(call pnr,flow/hha_top/place.tcl,$(@D)/place.log)
 
@@ -128,9 +131,9 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 # floorplan and scan targets on the placed levels
 check-floorplan: $(PART)/place/place.odb $(TOP)/place/place.odb
 	$(PYTHON) scripts/check_floorplan.py --level hha_partition --def $(PART)/place/place.def \
-	  --settings $(PART)/place/settings.json
+	  --floorplan-def $(PART)/floorplan/floorplan.def --settings $(PART)/place/settings.json
 	$(PYTHON) scripts/check_floorplan.py --level hha_top --def $(TOP)/place/place.def \
-	  --settings $(TOP)/place/settings.json
+	  --settings $(TOP)/place/settings.json --lef $(PART)/abstract/hha_partition.lef
 
 # what CI runs of the flow: both levels as far as they go, then the check
 ci-flow:

@@ -12,6 +12,7 @@ proc read_views {corner} {
   foreach lib [dict get $::block_libs $corner] {
     read_liberty $lib
   }
+  set_dont_use $::env(LAYOUT_DONT_USE)
 }
 
 proc read_constraints {period_ps {sdc ""}} {
@@ -113,6 +114,47 @@ proc row_area {} {
   return $area
 }
 
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# cell area of the instances whose names match a regular expression
+proc cell_area_of {pattern} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp -- $pattern [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# Keeps the cells whose names match a regular expression in one or more boxes. The
+# placer keeps every other cell out of them, so a box is sized to its group and no
+# larger.
+proc place_group_in {name pattern boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  if {[llength [lindex $boxes 0]] == 1} {
+    set boxes [list $boxes]
+  }
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp -- $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  set shown [lmap box $boxes {lmap value $box {format %.2f $value}}]
+  puts [format "region %s: %d cells in %s" $name $count $shown]
+}
+
 proc place_block {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
@@ -127,19 +169,53 @@ proc place_pin_row {ports edge from to layers} {
     return
   }
   set step [expr {($to - $from) / $count}]
+  set depth 0.24
   set index 0
   foreach port $ports {
     set along [expr {$from + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     switch $edge {
-      north { set location [list $along [um [$die yMax]]] }
-      south { set location [list $along [um [$die yMin]]] }
-      east  { set location [list [um [$die xMax]] $along] }
-      west  { set location [list [um [$die xMin]] $along] }
+      north { set location [list $along [expr {[um [$die yMax]] - $depth / 2}]] }
+      south { set location [list $along [expr {[um [$die yMin]] + $depth / 2}]] }
+      east  { set location [list [expr {[um [$die xMax]] - $depth / 2}] $along] }
+      west  { set location [list [expr {[um [$die xMin]] + $depth / 2}] $along] }
     }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size {0.024 0.24}
+    set thin [um [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
+    set size [expr {$edge in {north south} ? [list $thin $depth] : [list $depth $thin]}]
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
+}
+
+# Top ports on the die edge straight over the pins of a block, on the same layer
+proc place_ports_over_pins {inst pairs edge} {
+  set die [[ord::get_db_block] getDieArea]
+  set depth 0.24
+  set y [expr {$edge eq "north" ? [um [$die yMax]] - $depth / 2 : [um [$die yMin]] + $depth / 2}]
+  foreach {port pin} $pairs {
+    set iterm [$inst findITerm $pin]
+    set box [$iterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+    set thin [um [$layer getWidth]]
+    place_pin -pin_name $port -layer [$layer getName] -location [list $x $y] -pin_size [list $thin $depth]
+  }
+}
+
+# pin names of a block's master, in bit order
+proc block_pin_names {inst patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set bits {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[string match $pattern [$mterm getName]]} {
+        lappend bits [$mterm getName]
+      }
+    }
+    lappend names {*}[lsort -dictionary $bits]
+  }
+  return $names
 }
 
 # port names of a bus or scalars, in bit order
@@ -153,6 +229,36 @@ proc port_names {patterns} {
     lappend names {*}[lsort -dictionary $bits]
   }
   return $names
+}
+
+# Rows give way to a placement blockage, which tapcell does not cut them for.
+proc cut_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set box [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMax] <= [lindex $box 1] || [$bbox yMin] >= [lindex $box 3]
+        || [$bbox xMax] <= [lindex $box 0] || [$bbox xMin] >= [lindex $box 2]} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set left [expr {([lindex $box 0] - [$bbox xMin]) / $pitch}]
+    set right_start [expr {[$bbox xMin] + (([lindex $box 2] - [$bbox xMin] + $pitch - 1) / $pitch) * $pitch}]
+    set right [expr {([$bbox xMax] - $right_start) / $pitch}]
+    set x0 [$bbox xMin]
+    set y0 [$bbox yMin]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $x0 $y0 $orient $direction $left $pitch
+    }
+    if {$right > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_start $y0 $orient $direction $right $pitch
+    }
+  }
 }
 
 # Taps. Row pieces that tapcell leaves without a tap (short rows beside macros) get one at

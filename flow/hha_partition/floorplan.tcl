@@ -18,12 +18,12 @@ set payload_height [um [[[lindex $payloads 0] getMaster] getHeight]]
 # Outline. Standard cells (as scan flops) fill 62% of the rows that macros and halos
 # leave. The shape is chosen so that the top, four partitions wide and two high with
 # its channels and centre column, comes out at 1.6:1:
-#   4 W + 2 channel + 2 margin + centre = 1.6 (2 H + north channel + row channel)
+#   4 W + 2 channel + 2 edge strip + centre = 1.6 (2 H + north channel + row channel)
 set utilization 0.62
 set halo 2.16
 set strip 10.8
 set channel 12.0
-set margin 6.0
+set margin 11.0
 set centre 90.0
 set top_ratio 1.6
 set cell_area [scanned_cell_area]
