@@ -84,6 +84,7 @@ module hha_core_regs (
   logic [31:0]       record_count;
   logic [15:0]       errors;
   logic [15:0]       errors_clear;
+  logic [10:0]       read_select;
   logic [31:0]       read_value;
 
   // Reset state seen by the APB side, held over the realign window
@@ -227,22 +228,22 @@ module hha_core_regs (
     .count     (record_count)
   );
 
-  // Read multiplexer
+  // Read multiplexer. The select is decoded into a register while the request
+  // is held, so the commit cycle only sees an AND-OR of the sources.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 11; n++) begin
+      read_select[n] <= (captured_select == 4'(n));
+    end
+  end
+
   always_comb begin
-    case (captured_select)
-      SELECT_RECORD_COUNT: begin
-        read_value = record_count;
-      end
-      SELECT_STATUS: begin
-        read_value = {16'd0, last_seen, 5'd0, phase};
-      end
-      SELECT_ERRORS: begin
-        read_value = {16'd0, errors};
-      end
-      default: begin
-        read_value = tuple_count[captured_select[2:0]];
-      end
-    endcase
+    read_value = 32'd0;
+    for (int n = 0; n < 8; n++) begin
+      read_value = read_value | (tuple_count[n] & {32{read_select[n]}});
+    end
+    read_value = read_value | (record_count & {32{read_select[SELECT_RECORD_COUNT]}});
+    read_value = read_value | ({16'd0, last_seen, 5'd0, phase} & {32{read_select[SELECT_STATUS]}});
+    read_value = read_value | ({16'd0, errors} & {32{read_select[SELECT_ERRORS]}});
   end
 
 endmodule
