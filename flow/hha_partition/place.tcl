@@ -13,8 +13,10 @@ stitch_scan_chains clk [port_names scan_in*] [port_names scan_out*] $scan_length
 
 global_placement -timing_driven -incremental -density $density
 
+# scan_en and test_mode are held by case analysis in the functional constraints and
+# still need a buffer tree
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 improve_placement
 check_placement

@@ -74,8 +74,10 @@ foreach {clock range} [list clk $scan_core_chains pclk $scan_apb_chains] {
 
 global_placement -timing_driven -incremental -density $density
 
+# scan_en and test_mode are held by case analysis in the functional constraints and
+# still need a buffer tree
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 improve_placement
 check_placement
