@@ -93,17 +93,6 @@ proc scanned_cell_area {} {
   return $area
 }
 
-proc macro_area {} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-  }
-  return $area
-}
-
 # row area that placement can use, after macros and their halos have cut the rows
 proc row_area {} {
   set area 0.0
