@@ -64,9 +64,9 @@ endef
 
 .PHONY: all FORCE synth-partition floorplan-partition place-partition abstract-partition \
   synth-top floorplan-top place-top pictures check-floorplan ci-flow clean
-FORCE:
-
 all: place-partition abstract-partition place-top pictures check-floorplan
+
+FORCE:
 
 # partition
 synth-partition: $(PART)/synth/netlist.v
