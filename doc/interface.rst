@@ -324,7 +324,9 @@ wait state.
    * - Requests that meet
      - Outcome
    * - A read of ``TUPLE_COUNT`` or ``RECORD_COUNT`` while it counts
-     - The value in the core cycle in which the read is served
+     - The count of the transfers up to three cycles before the core cycle
+       in which the read is served, because the counters sit behind three
+       register stages
    * - A configuration write during a query
      - Stored; used from the next open
    * - END and the last beat of the last channel in the same query
@@ -358,8 +360,8 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        more) and enters IDLE.
      - The APB registers keep their values.  While the core is in reset,
        ``CORE_STATE[0]`` reads 1, a configuration write is stored and
-       completes without error, a command or a core register read completes
-       with ``pslverr``, and an access waiting for the core completes with
+       completes without error, a command, a core register read or a write
+       to ``ERRORS`` completes with ``pslverr``, and an access waiting for the core completes with
        ``pslverr``.  Once the core is out of reset the programmed
        configuration is carried to it again, once.
    * - ``presetn`` alone
