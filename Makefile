@@ -110,7 +110,9 @@ $(eval $(call stage_inputs,$(TOP)/synth,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT),
 $(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sha
 	$(call synthesize,hha_top,$(TOP_FILES),$(TOP_SDC),hha_partition,$(TOP_KEEP),$(@D))
 
-TOP_FLOW = $(FLOW_LIB) flow/hha_top/setup.tcl $(TOP_SDC) $(PART)/abstract/hha_partition.lef
+PART_VIEWS := $(PART)/abstract/hha_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(PART)/abstract/hha_partition_$(corner).lib)
+$(filter %.lib,$(PART_VIEWS)): $(PART)/abstract/hha_partition.lef ;
+TOP_FLOW = $(FLOW_LIB) flow/hha_top/setup.tcl $(TOP_SDC) $(PART_VIEWS)
 
 $(eval $(call stage_inputs,$(TOP)/floorplan,$(TOP)/synth/netlist.v $(TOP_FLOW) \
   flow/hha_top/floorplan.tcl flow/hha_top/pdn.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS)))
