@@ -52,6 +52,45 @@ module hha_payload #(
     return {octave, below};
   endfunction
 
+  // Bucket of count + 1, saturating, taken from count without the adder: it moves
+  // up only when the bits below the leading one, or below the bit after it, are all ones
+  function automatic logic [5:0] bucket_of_successor(input logic [31:0] count);
+    logic [31:0] higher;
+    logic [31:0] lead;
+    logic [31:0] ones;
+    logic [4:0]  octave;
+    logic [4:0]  octave_above;
+    logic        below;
+    logic        carry_lead;
+    logic        carry_below;
+    higher = count >> 1;
+    ones = count;
+    for (int level = 0; level < 5; level++) begin
+      higher = higher | (higher >> (1 << level));
+      ones = ones & ((ones << (1 << level)) | ((32'd1 << (1 << level)) - 32'd1));
+    end
+    lead = count & ~higher;
+    octave = '0;
+    octave_above = '0;
+    for (int b = 0; b < 32; b++) begin
+      octave = octave | ({5{lead[b]}} & 5'(b));
+      octave_above = octave_above | ({5{lead[b]}} & 5'(b + 1));
+    end
+    below = |(lead[31:1] & count[30:0]);
+    carry_lead = |(lead & ones);
+    carry_below = lead[1] || |(lead[31:2] & ones[29:0]);
+    if (count == 32'd0) begin
+      return 6'd1;
+    end
+    if (count == 32'hffff_ffff) begin
+      return 6'd63;
+    end
+    if (carry_lead) begin
+      return {octave_above, 1'b0};
+    end
+    return {octave, below || carry_below};
+  endfunction
+
   // macros
   logic [63:0] read_pair;
   logic [63:0] read_sum;
@@ -157,7 +196,7 @@ module hha_payload #(
   assign new_count = p_admit ? p_estimate : incremented;
   assign new_error = (p_estimate == 32'd0) ? 32'd0 : p_estimate - 32'd1;
   assign new_sum = p_admit ? {32'd0, p_value} : old_sum + {32'd0, p_value};
-  assign new_bucket = p_admit ? estimate_bucket : bucket_of(incremented);
+  assign new_bucket = p_admit ? estimate_bucket : bucket_of_successor(old_count);
   assign count_saturated = p_hit && old_count == 32'hffff_ffff;
 
   // A hit leaves the error as it is, so only an admission writes the upper half

@@ -41,6 +41,7 @@ module hha_table #(
   // ---------------------------------------------------------------- request registers
 
   logic                 probe_m_valid;
+  logic [3:0]           probe_m_select;
   logic [63:0]          probe_m_key;
   logic [2:0]           walk_request;
   logic [2:0][6:0]      walk_request_index;
@@ -48,9 +49,11 @@ module hha_table #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_m_valid <= 1'b0;
+      probe_m_select <= '0;
       walk_request <= '0;
     end else begin
       probe_m_valid <= probe_valid;
+      probe_m_select <= {4{probe_valid}};
       walk_request <= {walk_request[1:0], walk_valid};
     end
     probe_m_key <= probe_key;
@@ -71,7 +74,6 @@ module hha_table #(
   logic                  d_match_ahead_victim;
   logic                  d_match_is_w;
   logic                  d_match_is_p;
-  logic                  d_match_is_victim;
   logic [ENTRIES-1:0]    d_victim;
   logic [INDEX_BITS-1:0] d_victim_index;
   logic                  d_victim_found;
@@ -89,8 +91,6 @@ module hha_table #(
   logic                  w_counted;
   logic                  w_same_p;
   logic                  w_victim_returns;
-  logic [ENTRIES-1:0]    w_victim;
-  logic [INDEX_BITS-1:0] w_victim_index;
   logic [5:0]            w_victim_bucket;
   logic [31:0]           w_value;
   logic [31:0]           w_estimate;
@@ -124,6 +124,11 @@ module hha_table #(
 
   assign busy = m_valid || d_valid || w_valid || p_valid;
 
+  // The one-hot entry vectors of D are zero without a tuple, so the busy mask needs no qualifier
+  logic m_take;
+
+  assign m_take = m_valid && rst_n && !clear;
+
   // ---------------------------------------------------------------- M: match and victim
 
   logic [63:0]        compare_key;
@@ -133,8 +138,11 @@ module hha_table #(
   logic               walk_read_valid;
   logic [63:0]        walk_read_key;
 
-  // Probes only come while the pipeline is empty, so they borrow the M compare
-  assign compare_key = probe_m_valid ? probe_m_key : m_key;
+  // Probes only come while the pipeline is empty, so they borrow the M compare. The
+  // select has four register copies, one per quarter of the key, for its fan-out.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_compare_key
+    assign compare_key[16*quarter +: 16] = probe_m_select[quarter] ? probe_m_key[16*quarter +: 16] : m_key[16*quarter +: 16];
+  end
 
   hha_cam #(
     .ENTRIES (ENTRIES)
@@ -165,39 +173,27 @@ module hha_table #(
 
   assign match_any = |match;
 
-  // entries with an update in flight
+  // Entries with an update in flight. The part for W and P is registered a cycle
+  // ahead, from the updates of D and W, to keep the fan-out off the pick.
+  logic [ENTRIES-1:0] busy_behind;
   logic [ENTRIES-1:0] entry_busy;
 
-  assign entry_busy = ({ENTRIES{d_valid}} & (d_match | d_victim))
-                    | ({ENTRIES{w_update}} & w_entry)
-                    | ({ENTRIES{p_update}} & p_entry);
+  assign entry_busy = busy_behind | d_match | d_victim;
 
-  // busy entries that the occupancy counters still count, each once
+  // Busy entries that the occupancy counters still count, each once. A D match that
+  // is also the D victim is counted twice, which can only hide that bucket from the
+  // scan, and the next cycle searches the bucket of that victim anyway.
   logic [3:0]      excluded;
   logic [3:0][5:0] excluded_bucket;
 
   assign excluded[0] = p_update && p_counted;
   assign excluded[1] = w_update && w_counted && !w_same_p;
-  assign excluded[2] = d_valid && d_match_any && !d_match_is_p && !d_match_is_w && !d_match_is_victim;
+  assign excluded[2] = d_valid && d_match_any && !d_match_is_p && !d_match_is_w;
   assign excluded[3] = d_valid && d_victim_found && !d_victim_free;
   assign excluded_bucket[0] = p_bucket;
   assign excluded_bucket[1] = w_bucket;
   assign excluded_bucket[2] = d_match_bucket;
   assign excluded_bucket[3] = d_victim_bucket;
-
-  logic [1:0]                 returning;
-  logic [1:0][ENTRIES-1:0]    returning_entry;
-  logic [1:0][INDEX_BITS-1:0] returning_index;
-  logic [1:0][5:0]            returning_bucket;
-
-  assign returning[0] = last_valid;
-  assign returning[1] = w_valid && w_victim_returns;
-  assign returning_entry[0] = last_entry;
-  assign returning_entry[1] = w_victim;
-  assign returning_index[0] = last_index;
-  assign returning_index[1] = w_victim_index;
-  assign returning_bucket[0] = last_bucket;
-  assign returning_bucket[1] = w_victim_bucket;
 
   logic [5:0]            new_bucket;
   logic [5:0]            match_bucket;
@@ -219,10 +215,12 @@ module hha_table #(
     .entry_busy        (entry_busy),
     .excluded          (excluded),
     .excluded_bucket   (excluded_bucket),
-    .returning         (returning),
-    .returning_entry   (returning_entry),
-    .returning_index   (returning_index),
-    .returning_bucket  (returning_bucket),
+    .returning         (last_valid),
+    .returning_entry   (last_entry),
+    .returning_index   (last_index),
+    .returning_bucket  (last_bucket),
+    .extra             (w_valid && w_victim_returns),
+    .extra_bucket      (w_victim_bucket),
     .update            (p_update),
     .update_index      (p_index),
     .update_counted    (p_counted),
@@ -243,13 +241,11 @@ module hha_table #(
   logic match_d_victim;
   logic match_w_entry;
   logic match_p_entry;
-  logic match_victim;
 
   assign match_d_match = d_valid && |(match & d_match);
   assign match_d_victim = d_valid && |(match & d_victim);
   assign match_w_entry = w_update && |(match & w_entry);
   assign match_p_entry = p_update && |(match & p_entry);
-  assign match_victim = |(match & victim);
 
   // ---------------------------------------------------------------- D: correct and decide
 
@@ -306,24 +302,26 @@ module hha_table #(
       w_valid <= 1'b0;
       p_valid <= 1'b0;
       last_valid <= 1'b0;
+      busy_behind <= '0;
     end else begin
-      d_valid <= m_valid;
+      d_valid <= m_take;
       w_valid <= d_valid;
       p_valid <= w_valid;
       last_valid <= p_update;
+      busy_behind <= ({ENTRIES{hit_new}} & w_entry) | ({ENTRIES{hit_old}} & d_match) | key_load
+                   | ({ENTRIES{w_update}} & w_entry);
     end
 
     // M to D
     d_key <= m_key;
     d_value <= m_value;
-    d_match <= match;
+    d_match <= {ENTRIES{m_take}} & match;
     d_match_any <= match_any;
     d_match_index <= match_index;
     d_match_bucket <= match_p_entry ? new_bucket : match_bucket;
     d_same_key_ahead <= d_valid && m_key == d_key;
     d_match_ahead_victim <= match_d_victim;
     d_match_is_p <= match_w_entry;
-    d_match_is_victim <= match_victim;
     if (hit_new) begin
       d_match_is_w <= match_w_entry;
     end else if (hit_old) begin
@@ -331,7 +329,7 @@ module hha_table #(
     end else begin
       d_match_is_w <= admit && match_d_victim;
     end
-    d_victim <= victim;
+    d_victim <= {ENTRIES{m_take}} & victim;
     d_victim_index <= victim_index;
     d_victim_found <= victim_found;
     d_victim_free <= victim_free;
@@ -347,8 +345,6 @@ module hha_table #(
     w_counted <= hit || (admit && !d_victim_free);
     w_same_p <= hit_new || (hit_old && d_match_is_w);
     w_victim_returns <= d_victim_found && !d_victim_free;
-    w_victim <= d_victim;
-    w_victim_index <= d_victim_index;
     w_victim_bucket <= d_victim_bucket;
     w_value <= d_value;
     w_estimate <= d_estimate;

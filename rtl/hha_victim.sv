@@ -1,9 +1,9 @@
 // Victim choice of the table. Every entry keeps its count bucket and every bucket
 // an occupancy counter, both written in P. The pick takes two cycles: each cycle
 // the scan finds the three lowest buckets that hold an eligible entry, and the next
-// cycle picks exactly within those buckets. Two entries can become eligible in
-// between (the one written in P last cycle and the unused victim of the tuple now
-// in W), so they are compared on their own.
+// cycle picks exactly within those buckets. Since then the entry written in P may
+// have become eligible, so it is compared on its own, and the bucket of the victim
+// of the tuple now in W is searched as a fourth one.
 module hha_victim #(
   parameter int ENTRIES = 64,
   parameter int INDEX_BITS = $clog2(ENTRIES)
@@ -17,11 +17,13 @@ module hha_victim #(
   // busy entries that the occupancy still counts (P, W, D match, D victim)
   input  logic [3:0]                 excluded,
   input  logic [3:0][5:0]            excluded_bucket,
-  // entries that may be eligible again since the last scan
-  input  logic [1:0]                 returning,
-  input  logic [1:0][ENTRIES-1:0]    returning_entry,
-  input  logic [1:0][INDEX_BITS-1:0] returning_index,
-  input  logic [1:0][5:0]            returning_bucket,
+  // entry written in P last cycle, and the bucket of the victim of the tuple in W
+  input  logic                       returning,
+  input  logic [ENTRIES-1:0]         returning_entry,
+  input  logic [INDEX_BITS-1:0]      returning_index,
+  input  logic [5:0]                 returning_bucket,
+  input  logic                       extra,
+  input  logic [5:0]                 extra_bucket,
   // bucket write in P
   input  logic                       update,
   input  logic [INDEX_BITS-1:0]      update_index,
@@ -99,19 +101,48 @@ module hha_victim #(
   end
 
   // scan: buckets that still hold an entry nobody is updating
-  logic [63:0] occupied;
+  logic [3:0][63:0] excluded_decoded;
+  logic [63:0]      occupied;
 
-  for (genvar b = 0; b < 64; b++) begin : g_occupied
-    logic [2:0] excluded_here;
+  // Each exclusion is decoded in two halves with the flag on the upper one, to keep
+  // the flag's fan-out at eight
+  for (genvar i = 0; i < 4; i++) begin : g_excluded
+    logic [7:0] upper;
+    logic [7:0] lower;
 
-    always_comb begin
-      excluded_here = '0;
-      for (int i = 0; i < 4; i++) begin
-        excluded_here = excluded_here + 3'(excluded[i] && excluded_bucket[i] == 6'(b));
-      end
+    for (genvar half = 0; half < 8; half++) begin : g_half
+      assign upper[half] = excluded[i] && excluded_bucket[i][5:3] == 3'(half);
+      assign lower[half] = excluded_bucket[i][2:0] == 3'(half);
     end
 
-    assign occupied[b] = occupancy[b] > OCCUPANCY_BITS'(excluded_here);
+    for (genvar b = 0; b < 64; b++) begin : g_bucket
+      assign excluded_decoded[i][b] = upper[b / 8] && lower[b % 8];
+    end
+  end
+
+  // The D match comes last, so it only selects between two tests that are ready
+  for (genvar b = 0; b < 64; b++) begin : g_occupied
+    logic [2:0] others;
+    logic       none;
+    logic       at_most_one;
+    logic       at_most_two;
+    logic       occupied_without;
+    logic       occupied_with;
+
+    assign others = {excluded_decoded[3][b], excluded_decoded[1][b], excluded_decoded[0][b]};
+    assign none = others == 3'b000;
+    assign at_most_one = !(others[0] && others[1]) && !(others[0] && others[2]) && !(others[1] && others[2]);
+    assign at_most_two = !(&others);
+
+    assign occupied_without = occupancy[b] >= OCCUPANCY_BITS'(4)
+                           || (occupancy[b] == OCCUPANCY_BITS'(3) && at_most_two)
+                           || (occupancy[b] == OCCUPANCY_BITS'(2) && at_most_one)
+                           || (occupancy[b] == OCCUPANCY_BITS'(1) && none);
+    assign occupied_with = occupancy[b] >= OCCUPANCY_BITS'(5)
+                        || (occupancy[b] == OCCUPANCY_BITS'(4) && at_most_two)
+                        || (occupancy[b] == OCCUPANCY_BITS'(3) && at_most_one)
+                        || (occupancy[b] == OCCUPANCY_BITS'(2) && none);
+    assign occupied[b] = excluded_decoded[2][b] ? occupied_with : occupied_without;
   end
 
   logic [2:0]      scan_found;
@@ -156,15 +187,22 @@ module hha_victim #(
     .index   (free_index)
   );
 
-  logic [2:0]                 candidate_hit;
-  logic [2:0][ENTRIES-1:0]    candidate_first;
-  logic [2:0][INDEX_BITS-1:0] candidate_index;
+  // one search per candidate bucket, the fourth for the extra bucket
+  logic [3:0]                 search;
+  logic [3:0][5:0]            search_bucket;
+  logic [3:0]                 search_hit;
+  logic [3:0][ENTRIES-1:0]    search_first;
+  logic [3:0][INDEX_BITS-1:0] search_index;
+  logic [3:0][31:0]           search_edge;
 
-  for (genvar slot = 0; slot < 3; slot++) begin : g_candidate
+  assign search = {extra, candidate_found};
+  assign search_bucket = {extra_bucket, candidate_bucket};
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_search
     logic [ENTRIES-1:0] request;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      assign request[e] = eligible[e] && candidate_found[slot] && bucket[e] == candidate_bucket[slot];
+      assign request[e] = eligible[e] && search[slot] && bucket[e] == search_bucket[slot];
     end
 
     hha_victim_first #(
@@ -172,79 +210,69 @@ module hha_victim #(
       .INDEX_BITS (INDEX_BITS)
     ) u_first (
       .request (request),
-      .found   (candidate_hit[slot]),
-      .first   (candidate_first[slot]),
-      .index   (candidate_index[slot])
+      .found   (search_hit[slot]),
+      .first   (search_first[slot]),
+      .index   (search_index[slot])
     );
+
+    assign search_edge[slot] = upper_edge(search_bucket[slot]);
   end
 
-  // returning entries, compared against the candidate buckets
-  logic [1:0]      returning_eligible;
-  logic [1:0][2:0] returning_below;
-  logic            returning_zero_first;
+  // order of the buckets, worked out while the searches run
+  logic [2:0] extra_below;
+  logic [3:0] returning_below;
+  logic       returning_eligible;
+  logic [31:0] returning_edge;
 
-  for (genvar i = 0; i < 2; i++) begin : g_returning
-    assign returning_eligible[i] = returning[i] && |(eligible & returning_entry[i]);
-    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
-      assign returning_below[i][slot] = returning_bucket[i] < candidate_bucket[slot];
-    end
+  for (genvar slot = 0; slot < 3; slot++) begin : g_extra_below
+    assign extra_below[slot] = extra_bucket < candidate_bucket[slot];
   end
 
-  assign returning_zero_first = returning_bucket[0] < returning_bucket[1]
-                             || (returning_bucket[0] == returning_bucket[1] && returning_index[0] < returning_index[1]);
+  for (genvar slot = 0; slot < 4; slot++) begin : g_returning_below
+    assign returning_below[slot] = returning_bucket < search_bucket[slot];
+  end
+
+  assign returning_eligible = returning && |(eligible & returning_entry);
+  assign returning_edge = upper_edge(returning_bucket);
 
   // choose
   logic                  bucket_found;
-  logic [ENTRIES-1:0]    bucket_first;
-  logic [INDEX_BITS-1:0] bucket_index;
-  logic [5:0]            bucket_number;
-  logic [1:0]            returning_below_best;
-  logic [1:0]            returning_wins;
-  logic                  take_returning_zero;
+  logic [1:0]            best;
+  logic                  returning_wins;
 
   always_comb begin
-    bucket_found = |candidate_hit;
-    bucket_first = candidate_first[2];
-    bucket_index = candidate_index[2];
-    bucket_number = candidate_bucket[2];
-    returning_below_best = {returning_below[1][2], returning_below[0][2]};
-    if (candidate_hit[0]) begin
-      bucket_first = candidate_first[0];
-      bucket_index = candidate_index[0];
-      bucket_number = candidate_bucket[0];
-      returning_below_best = {returning_below[1][0], returning_below[0][0]};
-    end else if (candidate_hit[1]) begin
-      bucket_first = candidate_first[1];
-      bucket_index = candidate_index[1];
-      bucket_number = candidate_bucket[1];
-      returning_below_best = {returning_below[1][1], returning_below[0][1]};
+    // lowest candidate bucket with an eligible entry, then the extra bucket if lower
+    best = 2'd2;
+    if (search_hit[0]) begin
+      best = 2'd0;
+    end else if (search_hit[1]) begin
+      best = 2'd1;
     end
+    if (search_hit[3] && (!(|search_hit[2:0]) || extra_below[best])) begin
+      best = 2'd3;
+    end
+    bucket_found = |search_hit;
+    returning_wins = returning_eligible && (!bucket_found || returning_below[best]);
 
-    returning_wins = returning_eligible & (bucket_found ? returning_below_best : 2'b11);
-    take_returning_zero = returning_wins[0] && (!returning_wins[1] || returning_zero_first);
-
-    victim_found = free_found || bucket_found || (|returning_eligible);
+    victim_found = free_found || bucket_found || returning_eligible;
     victim_free = free_found;
     if (free_found) begin
       victim = free_first;
       victim_index = free_index;
       victim_bucket = '0;
-    end else if (take_returning_zero) begin
-      victim = returning_entry[0];
-      victim_index = returning_index[0];
-      victim_bucket = returning_bucket[0];
-    end else if (returning_wins[1]) begin
-      victim = returning_entry[1];
-      victim_index = returning_index[1];
-      victim_bucket = returning_bucket[1];
+      table_minimum = '0;
+    end else if (returning_wins) begin
+      victim = returning_entry;
+      victim_index = returning_index;
+      victim_bucket = returning_bucket;
+      table_minimum = returning_edge;
     end else begin
-      victim = bucket_first;
-      victim_index = bucket_index;
-      victim_bucket = bucket_number;
+      victim = search_first[best];
+      victim_index = search_index[best];
+      victim_bucket = search_bucket[best];
+      table_minimum = search_edge[best];
     end
   end
-
-  assign table_minimum = free_found ? 32'd0 : upper_edge(victim_bucket);
 
   // bucket of the matching entry
   always_comb begin
