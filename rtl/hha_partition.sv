@@ -3,7 +3,7 @@
 // value ride alongside into the table's M stage. The table gets the estimate one
 // cycle later, in D. Every register sits behind the root clock gate.
 module hha_partition #(
-  parameter int TABLE_ENTRIES = 64,
+  parameter int TABLE_ENTRIES = 68,
   parameter int SCAN_CHAINS = 24
 ) (
   input  logic                   clk,

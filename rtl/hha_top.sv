@@ -1,7 +1,7 @@
 // Heavy-hitter aggregator top: eight partitions, the merge engine, query
 // control and the APB registers with their crossing to the core clock.
 module hha_top #(
-  parameter int TABLE_ENTRIES = 64
+  parameter int TABLE_ENTRIES = 68
 ) (
   input  logic          clk,
   input  logic          rst_n,
