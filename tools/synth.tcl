@@ -45,4 +45,4 @@ report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
-write_netlist $out/netlist.v
+write_netlist $out/$top.v
