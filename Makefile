@@ -69,19 +69,19 @@ all: place-partition abstract-partition place-top pictures check-floorplan
 FORCE:
 
 # partition
-synth-partition: $(PART)/synth/netlist.v
+synth-partition: $(PART)/synth/hha_partition.v
 floorplan-partition: $(PART)/floorplan/floorplan.odb
 place-partition: $(PART)/place/place.odb
 abstract-partition: $(PART)/abstract/hha_partition.lef
 
 $(eval $(call stage_inputs,$(PART)/synth,$(PART_FILES) $(PART_SDC) $(SYNTH_SCRIPT),\
   $(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(THREADS)))
-$(PART)/synth/netlist.v: $(PART)/synth/inputs.sha
+$(PART)/synth/hha_partition.v: $(PART)/synth/inputs.sha
 	$(call synthesize,hha_partition,$(PART_FILES),$(PART_SDC),,,$(@D))
 
 PART_FLOW = $(FLOW_LIB) flow/hha_partition/setup.tcl $(PART_SDC)
 
-$(eval $(call stage_inputs,$(PART)/floorplan,$(PART)/synth/netlist.v $(PART_FLOW) \
+$(eval $(call stage_inputs,$(PART)/floorplan,$(PART)/synth/hha_partition.v $(PART_FLOW) \
   flow/hha_partition/floorplan.tcl flow/hha_partition/pdn.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS)))
 $(PART)/floorplan/floorplan.odb: $(PART)/floorplan/inputs.sha
 	$(call pnr,flow/hha_partition/floorplan.tcl,$(@D)/floorplan.log)
@@ -92,7 +92,7 @@ $(PART)/place/place.odb: $(PART)/place/inputs.sha
 	$(call pnr,flow/hha_partition/place.tcl,$(@D)/place.log)
 
 # one session a corner, so each view keeps its own clock-to-output
-ABSTRACT_CORNERS := slow typical fast
+ABSTRACT_CORNERS := ss tt ff
 $(eval $(call stage_inputs,$(PART)/abstract,$(PART)/place/place.odb $(PART_FLOW) \
   flow/hha_partition/abstract.tcl,$(PNR_VERSION)))
 $(PART)/abstract/hha_partition.lef: $(PART)/abstract/inputs.sha
@@ -101,20 +101,20 @@ $(PART)/abstract/hha_partition.lef: $(PART)/abstract/inputs.sha
 	done
 
 # top
-synth-top: $(TOP)/synth/netlist.v
+synth-top: $(TOP)/synth/hha_top.v
 floorplan-top: $(TOP)/floorplan/floorplan.odb
 place-top: $(TOP)/place/place.odb
 
 $(eval $(call stage_inputs,$(TOP)/synth,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT),\
   $(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(TOP_KEEP) $(THREADS)))
-$(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sha
+$(TOP)/synth/hha_top.v: $(TOP)/synth/inputs.sha
 	$(call synthesize,hha_top,$(TOP_FILES),$(TOP_SDC),hha_partition,$(TOP_KEEP),$(@D))
 
 PART_VIEWS := $(PART)/abstract/hha_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(PART)/abstract/hha_partition_$(corner).lib)
 $(filter %.lib,$(PART_VIEWS)): $(PART)/abstract/hha_partition.lef ;
 TOP_FLOW = $(FLOW_LIB) flow/hha_top/setup.tcl $(TOP_SDC) $(PART_VIEWS)
 
-$(eval $(call stage_inputs,$(TOP)/floorplan,$(TOP)/synth/netlist.v $(TOP_FLOW) \
+$(eval $(call stage_inputs,$(TOP)/floorplan,$(TOP)/synth/hha_top.v $(TOP_FLOW) \
   flow/hha_top/floorplan.tcl flow/hha_top/pdn.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS)))
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
 	$(call pnr,flow/hha_top/floorplan.tcl,$(@D)/floorplan.log)

@@ -71,6 +71,17 @@ proc instances_of {master_pattern} {
   return [lsort -command compare_names $found]
 }
 
+# macros whose instance names match a pattern, sorted by name
+proc blocks_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
 proc compare_names {a b} {
   return [string compare -nocase [$a getName] [$b getName]]
 }

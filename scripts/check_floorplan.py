@@ -312,8 +312,9 @@ class Check:
         self.pins_on(r"scan_(in|out)\[\d+\]|scan_en|test_mode", "north")
         self.pins_on(r"(walk|probe|ctrl|status)_\w+(\[\d+\])?|clk|rst_n", "south", middle)
 
-        banks = self.blocks("fakeregfile_128x64")
-        payloads = self.blocks("fakeregfile_64x64")
+        macros = [name for name, (master, _) in self.design.components.items() if master.startswith("fakeregfile_")]
+        banks = sorted(name for name in macros if "u_sketch" in name)
+        payloads = sorted(name for name in macros if "u_payload" in name)
         if len(banks) != 8 or len(payloads) != 2:
             self.fail("macros", "%d sketch banks and %d payload memories" % (len(banks), len(payloads)))
         columns = {"west": 0, "east": 0}

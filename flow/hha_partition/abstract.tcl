@@ -1,9 +1,10 @@
 # hha_partition views for the top, one corner a session so each keeps its own delays
 source flow/hha_partition/setup.tcl
 set corner $::env(FLOW_CORNER)
+set role [dict get {ss slow tt typical ff fast} $corner]
 set dir [stage_dir abstract]
 
-read_views $corner
+read_views $role
 read_db build/$level/place/place.odb
 
 # A driving cell on the clock port would be counted into every arc of the view.
@@ -21,6 +22,6 @@ read_constraints $core_period $dir/views.sdc
 estimate_parasitics -placement
 
 write_timing_model -library_name ${level}_$corner $dir/${level}_$corner.lib
-if {$corner eq "slow"} {
+if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $dir/$level.lef
 }

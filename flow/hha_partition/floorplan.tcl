@@ -2,14 +2,14 @@
 source flow/hha_partition/setup.tcl
 
 read_views slow
-read_verilog build/$level/synth/netlist.v
+read_verilog build/$level/synth/$level.v
 link_design $level
 read_constraints $core_period
 
-set bank_master fakeregfile_128x64
-set payload_master fakeregfile_64x64
-set banks [instances_of $bank_master]
-set payloads [instances_of $payload_master]
+# The payload memories are 64x64 up to K = 64 and 128x64 above, so macros are found by
+# their place in the hierarchy.
+set banks [blocks_named *u_sketch*]
+set payloads [blocks_named *u_payload*]
 set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 set payload_width [um [[[lindex $payloads 0] getMaster] getWidth]]

@@ -16,7 +16,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The register files bring their supplies out on M4 rails, crossed by the core's M5 straps.
-define_pdn_grid -name memories -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+define_pdn_grid -name memories -macro -cells {fakeregfile_.*} \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid memories -layers {M4 M5}
 

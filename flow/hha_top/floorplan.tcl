@@ -2,7 +2,7 @@
 source flow/hha_top/setup.tcl
 
 read_views slow
-read_verilog build/$level/synth/netlist.v
+read_verilog build/$level/synth/$level.v
 link_design $level
 read_constraints $core_period
 

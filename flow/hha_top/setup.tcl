@@ -6,8 +6,8 @@ set sdc constraints/hha_top.func.sdc
 set core_period 833.333
 set block_lefs {build/hha_partition/abstract/hha_partition.lef}
 set block_libs {}
-foreach corner {slow typical fast} {
-  dict set block_libs $corner build/hha_partition/abstract/hha_partition_$corner.lib
+foreach {role corner} {slow ss typical tt fast ff} {
+  dict set block_libs $role build/hha_partition/abstract/hha_partition_$corner.lib
 }
 
 set min_layer M2
