@@ -133,10 +133,10 @@ module hha_top_tb;
   real   core_period;
   real   core_high;
   real   core_low;
-  int    stall_percent;
+  int    stall_percent = 0;
   int    seed;
-  int    error_count;
-  bit    checks_on;
+  int    error_count = 0;
+  bit    checks_on = 1'b0;
 
   function automatic void fail(string message);
     error_count++;
@@ -159,7 +159,7 @@ module hha_top_tb;
   logic         pslverr_sampled;
   logic [31:0]  prdata_sampled;
   logic         irq_sampled;
-  real          last_pclk_edge;
+  real          last_pclk_edge = 0.0;
 
   initial begin
     clk = 1'b0;
@@ -246,11 +246,11 @@ module hha_top_tb;
   endfunction
 
   // Tuple channels and the bench's own view of the query
-  bit          query_armed;
-  bit          query_started;
-  bit          open_running;
-  bit          beats_frozen;
-  bit          end_requested;
+  bit          query_armed = 1'b0;
+  bit          query_started = 1'b0;
+  bit          open_running = 1'b0;
+  bit          beats_frozen = 1'b0;
+  bit          end_requested = 1'b0;
   int          query_cycle;
   logic [7:0]  query_enable;
   logic [30:0] query_tag;
@@ -258,7 +258,7 @@ module hha_top_tb;
   logic [7:0]  tag_error_seen;
   int unsigned beats_seen [8];
   int          beat_queue [8][$];
-  longint      core_cycle;
+  longint      core_cycle = 0;
   longint      first_transfer;
   longint      last_transfer;
   longint      transfer_total;
@@ -269,9 +269,10 @@ module hha_top_tb;
 
   bit          compare_records;
   int          record_index;
+  int          record_mismatches;
   int          last_flags;
-  bit          result_ready_drive;
-  bit          result_stalled;
+  bit          result_ready_drive = 1'b1;
+  bit          result_stalled = 1'b0;
   logic [191:0] result_stalled_data;
   logic        result_stalled_last;
 
@@ -295,6 +296,7 @@ module hha_top_tb;
     transfer_total = 0;
     compare_records = compare;
     record_index = 0;
+    record_mismatches = 0;
     last_flags = 0;
     query_armed = 1'b1;
   endtask
@@ -320,22 +322,22 @@ module hha_top_tb;
       end
       for (int n = 0; n < 8; n++) begin
         if (query_started && beat_queue[n].size() != 0 && beat_cycle(beat_queue[n][0]) <= 32'(query_cycle)) begin
-          tuple_tvalid[n] <= 1'b1;
-          tuple_tdata[n] <= beat_words[beat_queue[n][0]][127:0];
-          tuple_tlast[n] <= beat_words[beat_queue[n][0]][128];
+          tuple_tvalid[n] = 1'b1;
+          tuple_tdata[n] = beat_words[beat_queue[n][0]][127:0];
+          tuple_tlast[n] = beat_words[beat_queue[n][0]][128];
         end else begin
-          tuple_tvalid[n] <= 1'b0;
-          tuple_tlast[n] <= 1'b0;
+          tuple_tvalid[n] = 1'b0;
+          tuple_tlast[n] = 1'b0;
         end
       end
     end else if (!beats_frozen) begin
-      tuple_tvalid <= '0;
-      tuple_tlast <= '0;
+      tuple_tvalid = '0;
+      tuple_tlast = '0;
     end
 
     if (stall_percent == 0) result_ready_drive = 1'b1;
     else result_ready_drive = ($urandom % 100) >= stall_percent;
-    result_tready <= result_ready_drive;
+    result_tready = result_ready_drive;
   end
 
   task automatic accept_beat(input int n);
@@ -396,10 +398,13 @@ module hha_top_tb;
         fail($sformatf("record %0d not expected: %h last %b", record_index, result_data_sampled, result_last_sampled));
       end else if (record_words[record_index][191:0] != result_data_sampled
                    || record_words[record_index][192] != result_last_sampled) begin
-        fail($sformatf("record %0d is %b %h, expected %b %h", record_index, result_last_sampled, result_data_sampled,
-                       record_words[record_index][192], record_words[record_index][191:0]));
+        record_mismatches++;
+        if (record_mismatches <= 4)
+          fail($sformatf("record %0d is %b %h, expected %b %h", record_index, result_last_sampled, result_data_sampled,
+                         record_words[record_index][192], record_words[record_index][191:0]));
       end
     end
+    if (last_flags != 0) fail($sformatf("record %0d follows the record with tlast", record_index));
     if (result_last_sampled) last_flags++;
     record_index++;
   endtask
@@ -454,65 +459,101 @@ module hha_top_tb;
   bit          apb_error;
   int          apb_waits;
   bit          apb_abandoned;
-  bit          apb_start_now;
+  bit          apb_active = 1'b0;
+  bit          apb_start_now = 1'b0;
+  bit          apb_trace = 1'b0;
   real         apb_setup_edge;
   real         apb_done_edge;
-  real         presetn_fall;
-  real         presetn_rise;
+  real         presetn_fall = 0.0;
+  real         presetn_rise = 0.0;
 
-  // An access is driven at falling edges and completes at the rising edge
-  // where pready is high. A presetn assertion during it abandons it.
+  // One process drives every access, so that the many call sites stay small
+  bit          apb_request = 1'b0;
+  bit          apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [3:0]  apb_request_strobe;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input logic [3:0] strobe);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_request_strobe = strobe;
+    apb_active = 1'b1;
+    apb_request = 1'b1;
+    wait (!apb_request);
+  endtask
+
+  // Accesses are driven at falling edges and complete at the rising edge
+  // where pready is high. A presetn assertion during one abandons it.
+  initial begin
     real started;
     int  limit;
-    // Normally the setup phase starts at a falling edge; right after a reset
-    // release the bench starts it at once so that the next edge samples it.
-    if (apb_start_now) apb_start_now = 1'b0;
-    else @(negedge pclk);
-    started = $realtime;
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = address;
-    pwdata = write ? data : 32'h0;
-    pstrb = write ? strobe : 4'h0;
-    apb_setup_edge = last_pclk_edge + PCLK_PERIOD;
-    apb_waits = 0;
-    apb_abandoned = 1'b0;
-    apb_error = 1'b0;
-    apb_data = 'x;
-    @(posedge pclk);
-    if (presetn_fall > started) begin
-      apb_abandoned = 1'b1;
-    end else begin
-      @(negedge pclk);
-      penable = 1'b1;
-      forever begin
-        @(posedge pclk);
-        if (presetn_fall > started) begin
-          apb_abandoned = 1'b1;
-          break;
+    forever begin
+      wait (apb_request);
+
+      // Normally the setup phase starts at a falling edge; right after a reset
+      // release the bench starts it at once so that the next edge samples it.
+      if (apb_start_now) apb_start_now = 1'b0;
+      else @(negedge pclk);
+      started = $realtime;
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = apb_request_write;
+      paddr = apb_request_address;
+      pwdata = apb_request_write ? apb_request_data : 32'h0;
+      pstrb = apb_request_write ? apb_request_strobe : 4'h0;
+      apb_setup_edge = last_pclk_edge + PCLK_PERIOD;
+      apb_waits = 0;
+      apb_abandoned = 1'b0;
+      apb_error = 1'b0;
+      apb_data = 'x;
+
+      // The APB logic leaves reset a few cycles after presetn rises
+      if (!presetn || started - presetn_rise < 4 * PCLK_PERIOD) limit = WAIT_LIMIT + 4;
+      else limit = WAIT_LIMIT;
+
+      @(posedge pclk);
+      if (presetn_fall > started) begin
+        apb_abandoned = 1'b1;
+      end else begin
+        @(negedge pclk);
+        penable = 1'b1;
+        forever begin
+          @(posedge pclk);
+          if (presetn_fall > started) begin
+            apb_abandoned = 1'b1;
+            break;
+          end
+          if (presetn && pready_sampled) break;
+          if (presetn) apb_waits++;
+          if (apb_waits > limit + 8) break;
         end
-        if (presetn && pready_sampled) break;
-        if (presetn) apb_waits++;
-        // The APB logic leaves reset a few cycles after presetn rises
-        limit = ($realtime - presetn_rise < 6 * PCLK_PERIOD) ? WAIT_LIMIT + 4 : WAIT_LIMIT;
-        if (presetn && apb_waits > limit + 4) begin
-          fail($sformatf("APB access to %03h never completed", address));
-          break;
+        if (!apb_abandoned) begin
+          apb_data = prdata_sampled;
+          apb_error = pslverr_sampled;
+          if (apb_waits > limit) fail($sformatf("APB access to %03h waited %0d cycles", apb_request_address, apb_waits));
         end
       end
-      if (!apb_abandoned) begin
-        apb_data = prdata_sampled;
-        apb_error = pslverr_sampled;
-        if (apb_waits > limit) fail($sformatf("APB access to %03h waited %0d cycles", address, apb_waits));
-      end
+      apb_active = 1'b0;
+      apb_done_edge = $realtime;
+      if (apb_trace)
+        $display("%0.3f ns: %s %03h %08h -> %08h error %b waits %0d%s", $realtime, apb_request_write ? "write" : "read",
+                 apb_request_address, apb_request_data, apb_data, apb_error, apb_waits, apb_abandoned ? " abandoned" : "");
+      apb_request = 1'b0;
     end
-    psel <= 1'b0;
-    penable <= 1'b0;
-    apb_done_edge = $realtime;
-  endtask
+  end
+
+  // The bus goes idle at the falling edge after an access unless the next
+  // one starts there. Inputs never change at a rising edge, because the order
+  // of the bench and the design within that time step is not defined.
+  always @(negedge pclk) begin
+    if (!apb_active) begin
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+  end
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     apb_access(1'b1, address, data, strobe);
@@ -522,53 +563,37 @@ module hha_top_tb;
     apb_access(1'b0, address, 32'h0, 4'h0);
   endtask
 
-  function automatic string register_name(input logic [11:0] address);
-    case (address & 12'hFFC)
-      CONTROL:          return "CONTROL";
-      CHANNEL_ENABLE:   return "CHANNEL_ENABLE";
-      ADMIT_THRESHOLD:  return "ADMIT_THRESHOLD";
-      OUTPUT_THRESHOLD: return "OUTPUT_THRESHOLD";
-      QUERY_TAG:        return "QUERY_TAG";
-      IRQ_ENABLE:       return "IRQ_ENABLE";
-      IRQ_STATUS:       return "IRQ_STATUS";
-      CORE_STATE:       return "CORE_STATE";
-      STATUS:           return "STATUS";
-      ERRORS:           return "ERRORS";
-      RECORD_COUNT:     return "RECORD_COUNT";
-      default:          return $sformatf("register %03h", address);
-    endcase
-  endfunction
-
   // Checked accesses
   task automatic write_ok(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     apb_write(address, data, strobe);
-    if (apb_abandoned || apb_error) fail($sformatf("write of %08h to %s failed", data, register_name(address)));
+    if (apb_abandoned || apb_error) fail($sformatf("write of %08h to %03h failed", data, address));
   endtask
 
   task automatic write_error(input logic [11:0] address, input logic [31:0] data);
     apb_write(address, data);
-    if (apb_abandoned || !apb_error) fail($sformatf("write of %08h to %s completed without pslverr", data, register_name(address)));
+    if (apb_abandoned || !apb_error) fail($sformatf("write of %08h to %03h completed without pslverr", data, address));
   endtask
 
   task automatic read_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
     apb_read(address);
-    if (apb_abandoned || apb_error) fail($sformatf("read of %s failed", register_name(address)));
+    if (apb_abandoned || apb_error) fail($sformatf("read of %03h failed", address));
     else if ((apb_data & mask) != (value & mask))
-      fail($sformatf("%s reads %08h, expected %08h", register_name(address), apb_data, value));
+      fail($sformatf("register %03h reads %08h, expected %08h", address, apb_data, value));
   endtask
 
   task automatic read_error(input logic [11:0] address);
     apb_read(address);
-    if (apb_abandoned || !apb_error) fail($sformatf("read of %s completed without pslverr", register_name(address)));
+    if (apb_abandoned || !apb_error) fail($sformatf("read of %03h completed without pslverr", address));
   endtask
 
   task automatic expect_no_wait(input logic [11:0] address);
-    if (apb_waits != 0) fail($sformatf("access to %s had %0d wait states", register_name(address), apb_waits));
+    if (apb_waits != 0) fail($sformatf("access to %03h had %0d wait states", address, apb_waits));
   endtask
 
   // Resets
   task automatic pulse_core_reset(input real length);
     rst_n = 1'b0;
+    tag_error_seen = '0;
     if (query_armed) begin
       beats_frozen = 1'b1;
       open_running = 1'b0;
@@ -597,12 +622,10 @@ module hha_top_tb;
   // The aborted query leaves beats with the scan engines, which the bench drops
   task automatic drop_aborted_query();
     disarm_query();
-    tuple_tvalid = '0;
-    tuple_tlast = '0;
   endtask
 
   // Wait for the core to leave reset and finish its CLEAR
-  task automatic wait_core_idle(input int limit = 400);
+  task automatic wait_core_idle(input int limit = 60);
     int tries;
     tries = 0;
     forever begin
@@ -617,7 +640,7 @@ module hha_top_tb;
   endtask
 
   // Queries
-  int irq_enabled;
+  int irq_enabled = 0;
 
   task automatic configure(input logic [7:0] enable, input logic [31:0] admit, input logic [31:0] output_threshold,
                            input logic [30:0] tag);
@@ -633,11 +656,15 @@ module hha_top_tb;
   endtask
 
   // Waits for IRQ_STATUS.done, writing END at the case's cycle if it has one
-  task automatic wait_query_done(input logic [31:0] force_end, input int limit_cycles);
+  task automatic wait_query_done(input logic [31:0] force_end);
     int cycles;
+    int limit_cycles;
     bit done;
     bit all_last;
     cycles = 0;
+
+    // OPEN, then a walk of every table, the records and CLEAR, in pclk cycles
+    limit_cycles = 200 + (3000 + 4 * record_total + (beat_total > 0 ? int'(beat_cycle(beat_total - 1)) : 0)) / 12;
     done = 1'b0;
     while (!done) begin
       if (force_end != NO_FORCE_END && !end_requested && query_started && 32'(query_cycle) >= force_end) begin
@@ -669,6 +696,7 @@ module hha_top_tb;
     logic [7:0] errors_expected;
     if (compare_records) begin
       if (record_index != record_total) fail($sformatf("%0d records received, %0d expected", record_index, record_total));
+      if (record_mismatches > 4) fail($sformatf("%0d of %0d records differ", record_mismatches, record_index));
     end
     if (last_flags != (record_index != 0 ? 1 : 0))
       fail($sformatf("%0d records with tlast among %0d", last_flags, record_index));
@@ -702,11 +730,11 @@ module hha_top_tb;
     if (irq_sampled) fail("irq still high after IRQ_STATUS was cleared");
   endtask
 
-  task automatic run_case(input string name, input int limit_cycles = 20000);
+  task automatic run_case(input string name);
     load_case(name);
     configure(case_enable, case_admit, case_output, case_tag);
     open_query(case_enable, case_tag, 1'b1);
-    wait_query_done(case_force_end, limit_cycles + beat_total);
+    wait_query_done(case_force_end);
     check_query_end(1'b1);
   endtask
 
@@ -735,7 +763,7 @@ module hha_top_tb;
   task automatic run_probe_query(input logic [30:0] tag);
     build_probe_query(tag);
     open_query(8'h07, tag, 1'b0);
-    wait_query_done(NO_FORCE_END, 4000);
+    wait_query_done(NO_FORCE_END);
     if (record_index != 1 || !reported.exists(probe_key))
       fail($sformatf("probe query with tag %08h gave %0d records", tag, record_index));
     check_query_end(1'b1);
@@ -749,6 +777,7 @@ module hha_top_tb;
     presetn_rise = 0.0;
     psel = 1'b0;
     penable = 1'b0;
+    apb_active = 1'b0;
     pwrite = 1'b0;
     paddr = '0;
     pwdata = '0;
@@ -815,11 +844,11 @@ module hha_top_tb;
   task automatic wait_open_cycle(input int cycle);
     int limit;
     limit = 0;
-    while (!(query_started && query_cycle >= cycle) && limit < 100000) begin
+    while (!(query_started && query_cycle >= cycle) && limit < 20000) begin
       @(posedge clk);
       limit++;
     end
-    if (limit >= 100000) fail($sformatf("query never reached cycle %0d", cycle));
+    if (limit >= 20000) fail($sformatf("query never reached cycle %0d", cycle));
   endtask
 
   function automatic int middle_cycle();
@@ -881,7 +910,6 @@ module hha_top_tb;
     int unsigned count_low;
     int unsigned count_high;
     logic [7:0]  last_before;
-    bit          open_before;
     string       name;
 
     // Reset values
@@ -992,13 +1020,11 @@ module hha_top_tb;
     end else begin
       $display("note: case %s left OPEN before the reads while counting", name);
     end
-    if (!irq_sampled) begin
-      open_before = query_armed;
-      write_error(CONTROL, COMMAND_OPEN);
-      write_error(CONTROL, COMMAND_CLEAR);
-      write_ok(QUERY_TAG, 32'(case_tag + 31'd1));
-    end
-    wait_query_done(case_force_end, 20000 + beat_total);
+    // The query cannot be back in IDLE while OPEN still runs
+    if (open_running) write_error(CONTROL, COMMAND_OPEN);
+    if (open_running) write_error(CONTROL, COMMAND_CLEAR);
+    write_ok(QUERY_TAG, 32'(case_tag ^ 31'h4000_0000));
+    wait_query_done(case_force_end);
 
     // IRQ_STATUS is write-one-to-clear and irq follows IRQ_ENABLE
     read_expect(IRQ_STATUS, 32'h1);
@@ -1016,12 +1042,11 @@ module hha_top_tb;
     if (irq_sampled) fail("irq high after IRQ_ENABLE was cleared");
     check_query_end(1'b1);
 
-    // The write made during the query is used by the next one
+    // The tag written during the query is used by the next one
     load_case(name);
-    configure(case_enable, case_admit, case_output, case_tag + 31'd1);
-    for (int i = 0; i < beat_total; i++) beat_words[i][126:96] = case_tag + 31'd1;
-    open_query(case_enable, case_tag + 31'd1, 1'b1);
-    wait_query_done(case_force_end, 20000 + beat_total);
+    for (int i = 0; i < beat_total; i++) beat_words[i][126:96] = case_tag ^ 31'h4000_0000;
+    open_query(case_enable, case_tag ^ 31'h4000_0000, 1'b1);
+    wait_query_done(case_force_end);
     check_query_end(1'b1);
   endtask
 
@@ -1029,6 +1054,7 @@ module hha_top_tb;
   task automatic test_core_reset(input string names [$]);
     string       name;
     logic [30:0] tag;
+    real         reset_start;
     name = names.size() != 0 ? names[0] : "workload";
     write_ok(IRQ_ENABLE, 32'h1);
     irq_enabled = 1;
@@ -1038,7 +1064,13 @@ module hha_top_tb;
     open_query(case_enable, case_tag, 1'b1);
     wait_open_cycle(middle_cycle());
     #(0.3 * core_period);
-    pulse_core_reset(RESET_LENGTH);
+    fork
+      pulse_core_reset(RESET_LENGTH);
+      begin
+        #(4.0 * PCLK_PERIOD);
+        read_expect(CORE_STATE, 32'h1, 32'h1);
+      end
+    join
 
     // The first access after the release: the core is still in reset or in CLEAR
     apb_start_now = 1'b1;
@@ -1055,13 +1087,14 @@ module hha_top_tb;
 
     // Same configuration, reloaded by the core after its reset
     open_query(case_enable, case_tag, 1'b1);
-    wait_query_done(case_force_end, 20000 + beat_total);
+    wait_query_done(case_force_end);
     check_query_end(1'b1);
 
     // A long reset in IDLE: what the APB side sees meanwhile
     configure(8'h07, 32'h0, 32'h3, 31'h21);
     #(1.7);
     rst_n = 1'b0;
+    reset_start = $realtime;
     apb_start_now = 1'b1;
     read_error(STATUS);
     wait_core_state(1'b1);
@@ -1071,8 +1104,7 @@ module hha_top_tb;
     read_error(TUPLE_COUNT);
     read_error(ERRORS);
     read_expect(CORE_STATE, 32'h1, 32'h1);
-    wait (last_pclk_edge > 0.0);
-    #(3.3);
+    #(reset_start + 40.0 * PCLK_PERIOD - $realtime);
     rst_n = 1'b1;
     wait_core_state(1'b0);
     wait_core_idle();
@@ -1110,7 +1142,7 @@ module hha_top_tb;
     configure(8'h07, 32'h0, 32'h3, 31'h31);
     build_probe_query(31'h31);
     open_query(8'h03 | 8'h04, 31'h31, 1'b0);
-    wait_query_done(NO_FORCE_END, 4000);
+    wait_query_done(NO_FORCE_END);
     disarm_query();
 
     load_case(name);
@@ -1125,11 +1157,13 @@ module hha_top_tb;
       begin
         @(posedge psel);
         #(PCLK_PERIOD + 1.9);
-        pulse_apb_reset(RESET_LENGTH);
-      end
-      begin
-        #(1.9 * PCLK_PERIOD + RESET_LENGTH);
-        irq_after = irq;
+        fork
+          pulse_apb_reset(RESET_LENGTH);
+          begin
+            #(RESET_LENGTH - 2.0);
+            irq_after = irq;
+          end
+        join
       end
     join
     if (!apb_abandoned) fail("access not abandoned by presetn");
@@ -1145,7 +1179,7 @@ module hha_top_tb;
 
     // No command reached the core, so the query ends with every record
     irq_enabled = 0;
-    wait_query_done(case_force_end, 20000 + beat_total);
+    wait_query_done(case_force_end);
     check_query_end(1'b1);
 
     // The next query after reprogramming
@@ -1185,7 +1219,7 @@ module hha_top_tb;
     write_ok(IRQ_ENABLE, 32'h1);
     configure(case_enable, case_admit, case_output, case_tag);
     open_query(case_enable, case_tag, 1'b1);
-    wait_query_done(case_force_end, 20000 + beat_total);
+    wait_query_done(case_force_end);
     check_query_end(1'b1);
   endtask
 
@@ -1267,17 +1301,9 @@ module hha_top_tb;
     end
   endtask
 
-  // Watchdog
-  initial begin
-    real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 2000.0;
-    #(limit_us * 1000.0);
-    $display("BENCH FAIL: watchdog after %0.1f us", limit_us);
-    $finish;
-  end
-
   initial begin
     string names [$];
+    real   watchdog_us;
     error_count = 0;
     checks_on = 1'b0;
     irq_enabled = 0;
@@ -1285,8 +1311,20 @@ module hha_top_tb;
     if (!$value$plusargs("cases=%s", case_list)) case_list = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+    apb_trace = $test$plusargs("trace_apb");
     void'($urandom(seed));
     split_cases(case_list, names);
+
+    // Watchdog, a few times the longest run seen on the RTL
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 40.0 + 30.0 * names.size();
+    if (test_name == "sweep") watchdog_us = watchdog_us + 400.0;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $display("BENCH FAIL: watchdog after %0.1f us", watchdog_us);
+        $finish;
+      end
+    join_none
 
     reset_at_start();
     case (test_name)
