@@ -1,8 +1,8 @@
 // Merge engine. We walk the tables of partitions 0 to 7 in entry order and
-// broadcast every valid key as a probe to all eight partitions. Their answers
-// are added in the row channel on the way back, and a key is kept when no
-// lower partition holds it and its merged count reaches the output threshold.
-// The newest kept record waits in a holding register until the next one or
+// broadcast every valid key as a probe to all eight partitions, whose answers
+// are added in the row channel on the way back. A key is kept when no lower
+// partition holds it and its merged count reaches the output threshold, and
+// the newest kept record waits in a holding register until the next one or
 // the end of the walk decides its tlast.
 module hha_merge #(
   parameter int ENTRIES = 64
@@ -145,7 +145,11 @@ module hha_merge #(
   end
 
   always_ff @(posedge clk) begin
-    walk_request_index <= walk_entry;
+    if (!rst_n) begin
+      walk_request_index <= '0;
+    end else begin
+      walk_request_index <= walk_entry;
+    end
   end
 
   for (genvar p = 0; p < 8; p++) begin : g_request
