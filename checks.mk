@@ -1,0 +1,61 @@
+# The project's own checks beside the sign-off: scan shift, four-state reset, SLVT share
+
+include tools/xcheck.mk
+
+CHECKS := build/checks
+CHECK_PYTHON ?= python3
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS ?= models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+
+# netlists of both levels: synthesized, and scan-stitched after placement
+PART_SYNTH_NETLIST ?= build/hha_partition/synth/hha_partition.v
+TOP_SYNTH_NETLIST ?= build/hha_top/synth/hha_top.v
+PART_PLACED_NETLIST ?= build/hha_partition/place/place.v
+TOP_PLACED_NETLIST ?= build/hha_top/place/place.v
+
+SCAN_MAX_LENGTH := 400
+SLVT_LIMIT := 0.32
+
+.PHONY: check-own check-scan check-scan-partition check-scan-top check-xprop \
+  check-xprop-rtl check-xprop-partition check-xprop-top check-slvt
+
+# every check runs, whichever fails
+check-own:
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) check-scan check-xprop check-slvt
+
+check-scan: check-scan-partition check-scan-top
+
+check-scan-partition:
+	$(CHECK_PYTHON) scripts/check_scan.py --top hha_partition --netlist $(PART_PLACED_NETLIST) \
+	  --chains 24 --max-length $(SCAN_MAX_LENGTH) --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/scan/hha_partition
+
+# The partition stands as a pass-through at the top, so only the top's own chains
+# (192 to 215) are shifted through flops; its chains' lengths still count for the limit.
+check-scan-top:
+	$(CHECK_PYTHON) scripts/check_scan.py --top hha_top --netlist $(TOP_PLACED_NETLIST) \
+	  --block hha_partition=$(PART_PLACED_NETLIST) --pass-through \
+	  --chains 216 --max-length $(SCAN_MAX_LENGTH) --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/scan/hha_top
+
+check-xprop: check-xprop-rtl check-xprop-partition check-xprop-top
+
+XPROP = $(CHECK_PYTHON) tests/xcheck/run_xcheck.py --cells $(CELL_MODELS) --models $(MACRO_MODELS)
+
+check-xprop-rtl:
+	$(XPROP) --name rtl --design designs/hha_top.json \
+	  --simulate '$(SIM_RUN)' --out $(CHECKS)/xprop/rtl
+
+# top RTL around the synthesized partition
+check-xprop-partition:
+	$(XPROP) --name hha_partition --design designs/hha_top.json --netlist $(PART_SYNTH_NETLIST) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/xprop/hha_partition
+
+check-xprop-top:
+	$(XPROP) --name hha_top --netlist $(TOP_SYNTH_NETLIST) --netlist $(PART_SYNTH_NETLIST) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/xprop/hha_top
+
+check-slvt:
+	$(CHECK_PYTHON) scripts/check_slvt.py --limit $(SLVT_LIMIT) \
+	  --netlist hha_partition=$(PART_PLACED_NETLIST) --netlist hha_top=$(TOP_PLACED_NETLIST) \
+	  --macro hha_partition --macro fakeregfile_128x64 --macro fakeregfile_64x64
