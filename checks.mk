@@ -16,7 +16,7 @@ TOP_PLACED_NETLIST ?= build/hha_top/place/place.v
 SCAN_MAX_LENGTH := 400
 SLVT_LIMIT := 0.32
 
-.PHONY: check-own check-scan check-scan-partition check-scan-top check-xprop \
+.PHONY: check-own check-scan check-scan-partition check-scan-top check-scan-top-quick check-xprop \
   check-xprop-rtl check-xprop-partition check-xprop-top check-slvt
 
 # every check runs, whichever fails
@@ -30,13 +30,21 @@ check-scan-partition:
 	  --chains 24 --max-length $(SCAN_MAX_LENGTH) --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
 	  --simulate '$(SIM_GATES)' --out $(CHECKS)/scan/hha_partition
 
-# The partition stands as a pass-through at the top, so only the top's own chains
-# (192 to 215) are shifted through flops; its chains' lengths still count for the limit.
+# The top is shifted with the placed partition netlist in all eight places, so the
+# chains 0 to 191 run through the partitions' flops (about five minutes). The quick
+# form takes each partition as a wire from scan_in to scan_out and shifts only the
+# top's own flops, while the partition's chain lengths still count for the limit.
 check-scan-top:
+	$(CHECK_PYTHON) scripts/check_scan.py --top hha_top --netlist $(TOP_PLACED_NETLIST) \
+	  --block hha_partition=$(PART_PLACED_NETLIST) --timeout 3600 \
+	  --chains 216 --max-length $(SCAN_MAX_LENGTH) --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/scan/hha_top
+
+check-scan-top-quick:
 	$(CHECK_PYTHON) scripts/check_scan.py --top hha_top --netlist $(TOP_PLACED_NETLIST) \
 	  --block hha_partition=$(PART_PLACED_NETLIST) --pass-through \
 	  --chains 216 --max-length $(SCAN_MAX_LENGTH) --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
-	  --simulate '$(SIM_GATES)' --out $(CHECKS)/scan/hha_top
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/scan/hha_top_quick
 
 check-xprop: check-xprop-rtl check-xprop-partition check-xprop-top
 

@@ -584,6 +584,12 @@ def main():
             raise NetlistError(f"{args.top}: cells without a model: {sorted(unknown)}")
         if missing:
             failures.append(f"{args.top}: {len(missing)} scan flops on no chain, first {missing[0]}")
+        # only the reset synchronizers' flops, with their asynchronous clear, may stay off the chains
+        for name in level.unscanned:
+            if "DFFASRHQN" in name:
+                print(f"{args.top}: not scanned: {name}")
+            else:
+                failures.append(f"{args.top}: flop or latch without scan: {name}")
         if len(chains) != args.chains:
             failures.append(f"{args.top}: {len(chains)} chains where {args.chains} were due")
         report(args.top, chains, level, args.max_length, failures)
