@@ -144,3 +144,5 @@ ci-flow:
 
 clean:
 	rm -rf $(PART) $(TOP)
+
+include ci.mk

@@ -1,0 +1,34 @@
+# Checks that continuous integration runs on every landing
+
+SIGNOFF := signoff
+SIGNOFF_CORES := 4
+CI_OUT := $(BUILD)/ci
+LEVELS := hha_partition hha_top
+CI_STEPS := ci-model ci-function ci-flow ci-early
+
+.PHONY: ci $(CI_STEPS) ci-function-hha_partition ci-function-hha_top
+
+# Every step runs even after one fails, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# reference model
+ci-model:
+	/usr/bin/python3 -m pytest -q tests/model
+
+# function checks at each level, each run in its own folder
+CI_FUNCTION := lock,design,bench,mutants
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION) --out $(CI_OUT)/$*-function
+
+# constraints and taps on each level's placed design
+ci-early:
+	$(SIGNOFF) run signoff/hha_partition.toml -j $(SIGNOFF_CORES) --early $(PART)/place/place.def --out $(CI_OUT)/hha_partition-early
+	$(SIGNOFF) run signoff/hha_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/place/place.def --out $(CI_OUT)/hha_top-early

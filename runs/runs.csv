@@ -1,0 +1,7 @@
+run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+001,3820a82,hha_partition,synthesis,833.333,,,,,,35448,,K=64 first synthesis; sizing run
+001,3820a82,hha_partition,synthesis,833.333,,,,,,38259,,K=72
+001,3820a82,hha_partition,synthesis,833.333,,,,,,40368,,K=80
+002,4989816,hha_partition,placement,833.333,-200.4,-60056.9,,,,41062,13479,K=68; RTL from the working tree of that commit
+002,4989816,hha_partition,placement,800,-233.7,-83819.3,,,,41062,13479,same layout timed at the B0 period
+002,4989816,hha_top,placement,833.333,-510.2,-1245.1,,,,50981,159277,partitions as placed abstracts
