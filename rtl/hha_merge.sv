@@ -34,8 +34,7 @@ module hha_merge #(
   output logic              result_tlast
 );
 
-  // Issue register to response register, and issue register to the
-  // partitions' answer. Both are checked below.
+  // cycles from an issue register to its answer
   localparam int ROUND_TRIP = 8;
   localparam int PARTITION_ROUND_TRIP = 5;
   localparam int WALK_ROUND_TRIP = 4;

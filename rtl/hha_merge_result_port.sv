@@ -20,6 +20,7 @@ module hha_merge_result_port #(
   localparam int COUNT_BITS = $clog2(SKID + 1);
 
   logic [WIDTH-1:0]        skid [SKID];
+  logic [WIDTH-1:0]        skid_head_data;
   logic [POINTER_BITS-1:0] skid_head;
   logic [POINTER_BITS-1:0] skid_tail;
   logic [COUNT_BITS-1:0]   skid_count;
@@ -34,6 +35,17 @@ module hha_merge_result_port #(
   assign skid_pop = output_free && !skid_empty;
   assign skid_push = link_valid && !(output_free && skid_empty);
 
+  // The slot count need not be a power of two, so the head is picked
+  // from the slots that exist.
+  always_comb begin
+    skid_head_data = skid[0];
+    for (int slot = 1; slot < SKID; slot++) begin
+      if (skid_head == POINTER_BITS'(slot)) begin
+        skid_head_data = skid[slot];
+      end
+    end
+  end
+
   // output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -45,13 +57,15 @@ module hha_merge_result_port #(
 
   always_ff @(posedge clk) begin
     if (output_free) begin
-      result_data <= skid_empty ? link_data : skid[skid_head];
+      result_data <= skid_empty ? link_data : skid_head_data;
     end
   end
 
-  // skid slots
+  // Every arriving record is written at the tail, and the tail only moves
+  // when the record stays, so the wide write does not wait for result_ready.
+  // The credits keep the slot at the tail free whenever a record arrives.
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (link_valid) begin
       skid[skid_tail] <= link_data;
     end
   end
