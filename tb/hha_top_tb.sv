@@ -270,6 +270,7 @@ module hha_top_tb;
   bit          compare_records;
   int          record_index;
   int          record_mismatches;
+  logic [191:0] last_record;
   int          last_flags;
   bit          result_ready_drive = 1'b1;
   bit          result_stalled = 1'b0;
@@ -405,6 +406,7 @@ module hha_top_tb;
       end
     end
     if (last_flags != 0) fail($sformatf("record %0d follows the record with tlast", record_index));
+    last_record = result_data_sampled;
     if (result_last_sampled) last_flags++;
     record_index++;
   endtask
@@ -691,18 +693,8 @@ module hha_top_tb;
     end
   endtask
 
-  // End of query: records, counts, interrupt and errors
-  task automatic check_query_end(input bit check_counts);
-    logic [7:0] errors_expected;
-    if (compare_records) begin
-      if (record_index != record_total) fail($sformatf("%0d records received, %0d expected", record_index, record_total));
-      if (record_mismatches > 4) fail($sformatf("%0d of %0d records differ", record_mismatches, record_index));
-    end
-    if (last_flags != (record_index != 0 ? 1 : 0))
-      fail($sformatf("%0d records with tlast among %0d", last_flags, record_index));
-    errors_expected = tag_error_seen;
-    disarm_query();
-
+  // Core registers at the end of a query
+  task automatic check_core_counts(input bit check_counts, input logic [7:0] errors_expected);
     for (int n = 0; n < 8; n++) begin
       apb_read(TUPLE_COUNT + 12'(4 * n));
       if (apb_error) fail($sformatf("TUPLE_COUNT %0d read failed", n));
@@ -719,7 +711,21 @@ module hha_top_tb;
       read_expect(ERRORS, 32'h0, 32'h0000_FFFF);
       tag_error_seen = '0;
     end
+  endtask
 
+  // End of query: records, counts, interrupt and errors
+  task automatic check_query_end(input bit check_counts, input bit registers = 1'b1);
+    logic [7:0] errors_expected;
+    if (compare_records) begin
+      if (record_index != record_total) fail($sformatf("%0d records received, %0d expected", record_index, record_total));
+      if (record_mismatches > 4) fail($sformatf("%0d of %0d records differ", record_mismatches, record_index));
+    end
+    if (last_flags != (record_index != 0 ? 1 : 0))
+      fail($sformatf("%0d records with tlast among %0d", last_flags, record_index));
+    errors_expected = tag_error_seen;
+    disarm_query();
+
+    if (registers) check_core_counts(check_counts, errors_expected);
     read_expect(IRQ_STATUS, 32'h1, 32'h1);
     expect_no_wait(IRQ_STATUS);
     @(posedge pclk);
@@ -760,13 +766,36 @@ module hha_top_tb;
     expect_words = '{32'd4, 32'd1, 32'd2, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
   endtask
 
-  task automatic run_probe_query(input logic [30:0] tag);
+  // Key A is admitted at its first beat and hit twice, so it is exact
+  task automatic check_probe_record(input logic [30:0] tag);
+    if (record_index != 1)
+      fail($sformatf("probe query with tag %08h gave %0d records", tag, record_index));
+    else if (last_record != {64'd3, 32'd0, 32'd3, probe_key})
+      fail($sformatf("probe query record %h, expected count 3, error 0 and sum 3 for key %h", last_record, probe_key));
+  endtask
+
+  task automatic run_probe_query(input logic [30:0] tag, input bit registers = 1'b1);
     build_probe_query(tag);
     open_query(8'h07, tag, 1'b0);
     wait_query_done(NO_FORCE_END);
-    if (record_index != 1 || !reported.exists(probe_key))
-      fail($sformatf("probe query with tag %08h gave %0d records", tag, record_index));
-    check_query_end(1'b1);
+    check_probe_record(tag);
+    check_query_end(1'b1, registers);
+  endtask
+
+  // Opens the small query and waits until its channels have closed, which
+  // takes the enable and the tag that the core holds. The query is left to
+  // the next core reset.
+  task automatic open_probe_query(input logic [30:0] tag);
+    int cycles;
+    build_probe_query(tag);
+    open_query(8'h07, tag, 1'b0);
+    cycles = 0;
+    while (last_seen != 8'h07 && cycles < 400) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (last_seen != 8'h07) fail($sformatf("probe query with tag %08h did not close its channels", tag));
+    repeat (4) @(posedge clk);
   endtask
 
   // Start of day: both resets from time zero
@@ -1223,8 +1252,20 @@ module hha_top_tb;
     check_query_end(1'b1);
   endtask
 
-  // A reset released in every cycle of a configuration write, core then APB
-  task automatic test_sweep();
+  // Small query, then the length of an undisturbed configuration write in pclk cycles
+  task automatic prepare_sweep(output int duration);
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+    configure(8'h07, 32'h0, 32'h3, 31'h40);
+    run_probe_query(31'h40);
+    write_ok(QUERY_TAG, 32'h41);
+    duration = int'((apb_done_edge - apb_setup_edge) / PCLK_PERIOD + 0.5);
+    $display("a configuration write takes %0d pclk cycles", duration);
+  endtask
+
+  // Core reset released in every core cycle around a configuration write.
+  // Each reset aborts the small query that the previous step left open.
+  task automatic test_sweep_core_reset();
     real         t0;
     real         release_time;
     int          duration;
@@ -1234,17 +1275,8 @@ module hha_top_tb;
     logic [30:0] tag;
     logic [30:0] previous;
 
-    write_ok(IRQ_ENABLE, 32'h1);
-    irq_enabled = 1;
-    configure(8'h07, 32'h0, 32'h3, 31'h40);
-    run_probe_query(31'h40);
-
-    // Length of an undisturbed write, in pclk cycles
-    write_ok(QUERY_TAG, 32'h41);
-    duration = int'((apb_done_edge - apb_setup_edge) / PCLK_PERIOD + 0.5);
-    $display("a configuration write takes %0d pclk cycles", duration);
+    prepare_sweep(duration);
     previous = 31'h41;
-
     first = -int'(PCLK_PERIOD / core_period);
     last = int'((duration + 2) * PCLK_PERIOD / core_period);
     for (int k = first; k <= last; k++) begin
@@ -1263,6 +1295,7 @@ module hha_top_tb;
           if (apb_setup_edge - t0 > 0.01 || t0 - apb_setup_edge > 0.01) fail("sweep write started off its edge");
         end
       join
+      drop_aborted_query();
       apb_read(QUERY_TAG);
       if (!write_error_seen && apb_data[30:0] != tag)
         fail($sformatf("core reset at %0d: QUERY_TAG reads %08h after a good write of %08h", k, apb_data, tag));
@@ -1271,11 +1304,31 @@ module hha_top_tb;
       previous = apb_data[30:0];
       wait_core_state(1'b0);
       wait_core_idle();
-      run_probe_query(previous);
+      open_probe_query(previous);
     end
+    wait_query_done(NO_FORCE_END);
+    check_probe_record(previous);
+    check_query_end(1'b1);
+    $display("core reset released in %0d steps, done at %0.1f us", last - first + 1, $realtime / 1000.0);
+  endtask
 
+  // APB reset released in every pclk cycle around a configuration write
+  task automatic test_sweep_apb_reset();
+    real         t0;
+    real         release_time;
+    int          duration;
+    int          first;
+    int          last;
+    bit          write_error_seen;
+    logic [30:0] tag;
+
+    prepare_sweep(duration);
+
+    // The first steps start the write while presetn is still low, so it is
+    // held until the APB logic is out of reset. The last ones assert presetn
+    // in the middle of the write, which abandons it.
     first = -2;
-    last = duration + 2;
+    last = duration + 10;
     for (int k = first; k <= last; k++) begin
       tag = 31'h200 + 31'(k - first);
       t0 = last_pclk_edge + PCLK_PERIOD * $ceil((RESET_LENGTH + 3.0 * PCLK_PERIOD) / PCLK_PERIOD);
@@ -1288,17 +1341,26 @@ module hha_top_tb;
         begin
           #(t0 - 0.75 * PCLK_PERIOD - $realtime);
           apb_write(QUERY_TAG, 32'(tag));
-          if (apb_abandoned || apb_error) fail($sformatf("APB reset at %0d: write failed", k));
+          if (!apb_abandoned && apb_error) fail($sformatf("APB reset at %0d: write failed", k));
+
+          // A write that ends before presetn falls is lost with the register
+          write_error_seen = apb_abandoned || apb_done_edge < release_time - RESET_LENGTH;
         end
       join
+      if (write_error_seen) begin
+        #(release_time - $realtime);
+        read_expect(QUERY_TAG, 32'h0);
+        write_ok(QUERY_TAG, 32'(tag));
+      end
       read_expect(QUERY_TAG, 32'(tag));
       read_expect(CHANNEL_ENABLE, 32'h0);
       write_ok(CHANNEL_ENABLE, 32'h07);
       write_ok(ADMIT_THRESHOLD, 32'h0);
       write_ok(OUTPUT_THRESHOLD, 32'h3);
       write_ok(IRQ_ENABLE, 32'h1);
-      run_probe_query(tag);
+      run_probe_query(tag, 1'b0);
     end
+    $display("APB reset released in %0d steps, done at %0.1f us", last - first + 1, $realtime / 1000.0);
   endtask
 
   initial begin
@@ -1317,7 +1379,8 @@ module hha_top_tb;
 
     // Watchdog, a few times the longest run seen on the RTL
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 40.0 + 30.0 * names.size();
-    if (test_name == "sweep") watchdog_us = watchdog_us + 400.0;
+    if (test_name == "sweep_core") watchdog_us = watchdog_us + 300.0;
+    if (test_name == "sweep_apb") watchdog_us = watchdog_us + 150.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1334,7 +1397,8 @@ module hha_top_tb;
       "core_reset": test_core_reset(names);
       "apb_reset":  test_apb_reset(names);
       "both_reset": test_both_resets(names);
-      "sweep":      test_sweep();
+      "sweep_core": test_sweep_core_reset();
+      "sweep_apb":  test_sweep_apb_reset();
       default:      fail({"unknown test ", test_name});
     endcase
 
