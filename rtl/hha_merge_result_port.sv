@@ -57,7 +57,17 @@ module hha_merge_result_port #(
 
   always_ff @(posedge clk) begin
     if (output_free) begin
-      result_data <= skid_empty ? link_data : skid_head_data;
+      result_data[WIDTH-2:0] <= skid_empty ? link_data[WIDTH-2:0] : skid_head_data[WIDTH-2:0];
+    end
+  end
+
+  // The top bit is tlast. It stays low while no record is offered, so the
+  // port never shows it unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_data[WIDTH-1] <= 1'b0;
+    end else if (output_free) begin
+      result_data[WIDTH-1] <= skid_empty ? (link_valid && link_data[WIDTH-1]) : skid_head_data[WIDTH-1];
     end
   end
 
