@@ -52,8 +52,8 @@ module hha_payload #(
     return {octave, below};
   endfunction
 
-  // Bucket of count + 1, saturating, taken from count without the adder: it moves
-  // up only when the bits below the leading one, or below the bit after it, are all ones
+  // Bucket of count + 1, saturating, taken from count without the adder. It moves up
+  // only when the bits below the leading one, or below the bit after it, are all ones.
   function automatic logic [5:0] bucket_of_successor(input logic [31:0] count);
     logic [31:0] higher;
     logic [31:0] lead;
@@ -196,7 +196,17 @@ module hha_payload #(
   assign new_count = p_admit ? p_estimate : incremented;
   assign new_error = (p_estimate == 32'd0) ? 32'd0 : p_estimate - 32'd1;
   assign new_sum = p_admit ? {32'd0, p_value} : old_sum + {32'd0, p_value};
-  assign new_bucket = p_admit ? estimate_bucket : bucket_of_successor(old_count);
+  // The successor bucket is worked out for each source before the forwarding select
+  logic [5:0] data_successor;
+  logic [5:0] last_successor;
+  logic [5:0] older_successor;
+  logic [5:0] hit_bucket;
+
+  assign data_successor = bucket_of_successor(data_count);
+  assign last_successor = bucket_of_successor(last_count);
+  assign older_successor = bucket_of_successor(older_count);
+  assign hit_bucket = forward_last ? last_successor : (forward_older ? older_successor : data_successor);
+  assign new_bucket = p_admit ? estimate_bucket : hit_bucket;
   assign count_saturated = p_hit && old_count == 32'hffff_ffff;
 
   // A hit leaves the error as it is, so only an admission writes the upper half

@@ -38,7 +38,7 @@ module hha_table #(
   localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam int ADDRESS_BITS = (ENTRIES > 64) ? 7 : 6;
 
-  // ---------------------------------------------------------------- request registers
+  // request registers
 
   logic                 probe_m_valid;
   logic [3:0]           probe_m_select;
@@ -60,7 +60,7 @@ module hha_table #(
     walk_request_index <= {walk_request_index[1:0], walk_index};
   end
 
-  // ---------------------------------------------------------------- pipeline registers
+  // pipeline registers
 
   // D
   logic                  d_valid;
@@ -72,7 +72,7 @@ module hha_table #(
   logic [5:0]            d_match_bucket;
   logic                  d_same_key_ahead;
   logic                  d_match_ahead_victim;
-  logic                  d_match_is_w;
+  logic                  d_match_ahead_match;
   logic                  d_match_is_p;
   logic [ENTRIES-1:0]    d_victim;
   logic [INDEX_BITS-1:0] d_victim_index;
@@ -84,6 +84,7 @@ module hha_table #(
   // W
   logic                  w_valid;
   logic                  w_hit;
+  logic                  w_hit_new;
   logic                  w_admit;
   logic [ENTRIES-1:0]    w_entry;
   logic [INDEX_BITS-1:0] w_index;
@@ -124,12 +125,12 @@ module hha_table #(
 
   assign busy = m_valid || d_valid || w_valid || p_valid;
 
-  // The one-hot entry vectors of D are zero without a tuple, so the busy mask needs no qualifier
+  // D's one-hot entry vectors are zero without a tuple, so the busy mask needs no qualifier
   logic m_take;
 
   assign m_take = m_valid && rst_n && !clear;
 
-  // ---------------------------------------------------------------- M: match and victim
+  // M: match and victim
 
   logic [63:0]        compare_key;
   logic [ENTRIES-1:0] entry_valid;
@@ -180,16 +181,21 @@ module hha_table #(
 
   assign entry_busy = busy_behind | d_match | d_victim;
 
-  // Busy entries that the occupancy counters still count, each once. A D match that
-  // is also the D victim is counted twice, which can only hide that bucket from the
-  // scan, and the next cycle searches the bucket of that victim anyway.
+  // whether the D match is the entry of the tuple in W, from its outcome last cycle
+  logic d_match_is_w;
+
+  assign d_match_is_w = w_hit_new ? d_match_is_p
+                      : w_hit ? d_match_ahead_match
+                      : w_admit && d_match_ahead_victim;
+
+  // Busy entries that the occupancy counters still count, with flags registered a
+  // cycle ahead. A D match that is also the D victim is counted twice. That can only
+  // hide the victim's bucket from the scan, and the next cycle searches it anyway.
   logic [3:0]      excluded;
   logic [3:0][5:0] excluded_bucket;
+  logic [3:0]      excluded_ahead;
 
-  assign excluded[0] = p_update && p_counted;
-  assign excluded[1] = w_update && w_counted && !w_same_p;
-  assign excluded[2] = d_valid && d_match_any && !d_match_is_p && !d_match_is_w;
-  assign excluded[3] = d_valid && d_victim_found && !d_victim_free;
+  assign excluded = {excluded_ahead[3], excluded_ahead[2] && !d_match_is_w, excluded_ahead[1:0]};
   assign excluded_bucket[0] = p_bucket;
   assign excluded_bucket[1] = w_bucket;
   assign excluded_bucket[2] = d_match_bucket;
@@ -247,7 +253,7 @@ module hha_table #(
   assign match_w_entry = w_update && |(match & w_entry);
   assign match_p_entry = p_update && |(match & p_entry);
 
-  // ---------------------------------------------------------------- D: correct and decide
+  // D: correct and decide
 
   logic                  ahead_admit;
   logic                  hit_new;
@@ -294,7 +300,7 @@ module hha_table #(
     end
   end
 
-  // ---------------------------------------------------------------- pipeline
+  // pipeline
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -303,6 +309,7 @@ module hha_table #(
       p_valid <= 1'b0;
       last_valid <= 1'b0;
       busy_behind <= '0;
+      excluded_ahead <= '0;
     end else begin
       d_valid <= m_take;
       w_valid <= d_valid;
@@ -310,6 +317,10 @@ module hha_table #(
       last_valid <= p_update;
       busy_behind <= ({ENTRIES{hit_new}} & w_entry) | ({ENTRIES{hit_old}} & d_match) | key_load
                    | ({ENTRIES{w_update}} & w_entry);
+      excluded_ahead[0] <= w_update && w_counted;
+      excluded_ahead[1] <= (hit_old && !hit_new && !d_match_is_w) || (admit && !d_victim_free);
+      excluded_ahead[2] <= m_take && match_any && !match_w_entry;
+      excluded_ahead[3] <= m_take && victim_found && !victim_free;
     end
 
     // M to D
@@ -322,13 +333,7 @@ module hha_table #(
     d_same_key_ahead <= d_valid && m_key == d_key;
     d_match_ahead_victim <= match_d_victim;
     d_match_is_p <= match_w_entry;
-    if (hit_new) begin
-      d_match_is_w <= match_w_entry;
-    end else if (hit_old) begin
-      d_match_is_w <= match_d_match;
-    end else begin
-      d_match_is_w <= admit && match_d_victim;
-    end
+    d_match_ahead_match <= match_d_match;
     d_victim <= {ENTRIES{m_take}} & victim;
     d_victim_index <= victim_index;
     d_victim_found <= victim_found;
@@ -338,6 +343,7 @@ module hha_table #(
 
     // D to W
     w_hit <= hit;
+    w_hit_new <= hit_new;
     w_admit <= admit;
     w_entry <= d_entry;
     w_index <= d_index;
@@ -363,13 +369,13 @@ module hha_table #(
     p_raise <= w_raise;
     p_evict <= w_evict;
 
-    // P to the returning entry
+    // entry written last
     last_entry <= p_entry;
     last_index <= p_index;
     last_bucket <= new_bucket;
   end
 
-  // ---------------------------------------------------------------- payload
+  // payload
 
   logic                    probe_d_valid;
   logic                    probe_d_hit;
@@ -412,7 +418,7 @@ module hha_table #(
     .data_sum        (data_sum)
   );
 
-  // ---------------------------------------------------------------- partition minimum
+  // partition minimum
 
   logic [31:0] minimum;
   logic [31:0] raise;
@@ -434,7 +440,7 @@ module hha_table #(
     end
   end
 
-  // ---------------------------------------------------------------- probe
+  // probe
 
   logic probe_w_valid;
   logic probe_w_hit;
@@ -447,39 +453,45 @@ module hha_table #(
       probe_w_valid <= 1'b0;
       probe_p_valid <= 1'b0;
       probe_rvalid <= 1'b0;
+      probe_hit <= 1'b0;
     end else begin
       probe_d_valid <= probe_m_valid;
       probe_w_valid <= probe_d_valid;
       probe_p_valid <= probe_w_valid;
       probe_rvalid <= probe_p_valid;
+      if (probe_p_valid) begin
+        probe_hit <= probe_p_hit;
+      end
     end
     probe_d_hit <= match_any;
     probe_d_index <= match_index;
     probe_w_hit <= probe_d_hit;
     probe_p_hit <= probe_w_hit;
     if (probe_p_valid) begin
-      probe_hit <= probe_p_hit;
       probe_count <= probe_p_hit ? data_count : minimum;
       probe_error <= probe_p_hit ? data_error : minimum;
       probe_sum <= probe_p_hit ? data_sum : 64'd0;
     end
   end
 
-  // ---------------------------------------------------------------- walk
+  // walk
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_rvalid <= 1'b0;
+      walk_entry_valid <= 1'b0;
     end else begin
       walk_rvalid <= walk_request[2];
+      if (walk_request[2]) begin
+        walk_entry_valid <= walk_read_valid;
+      end
     end
     if (walk_request[2]) begin
-      walk_entry_valid <= walk_read_valid;
       walk_key <= walk_read_key;
     end
   end
 
-  // ---------------------------------------------------------------- assertions
+  // assertions
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

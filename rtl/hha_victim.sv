@@ -64,8 +64,8 @@ module hha_victim #(
   // entry buckets
   logic [ENTRIES-1:0][5:0] bucket;
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_bucket
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       if (update && update_index == INDEX_BITS'(e)) begin
         bucket[e] <= update_new_bucket;
       end
@@ -74,27 +74,30 @@ module hha_victim #(
 
   // occupancy counters
   logic [63:0][OCCUPANCY_BITS-1:0] occupancy;
+  logic [63:0]                     arrive;
+  logic [63:0]                     leave;
 
-  for (genvar b = 0; b < 64; b++) begin : g_occupancy
-    logic arrive;
-    logic leave;
+  for (genvar b = 0; b < 64; b++) begin : g_move
+    assign arrive[b] = update && update_new_bucket == 6'(b);
+    assign leave[b] = update && update_counted && update_old_bucket == 6'(b);
+  end
 
-    assign arrive = update && update_new_bucket == 6'(b);
-    assign leave = update && update_counted && update_old_bucket == 6'(b);
-
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 64; b++) begin
       if (!rst_n || clear) begin
         occupancy[b] <= '0;
-      end else if (arrive && !leave) begin
+      end else if (arrive[b] && !leave[b]) begin
         occupancy[b] <= occupancy[b] + 1'b1;
-      end else if (leave && !arrive) begin
+      end else if (leave[b] && !arrive[b]) begin
         occupancy[b] <= occupancy[b] - 1'b1;
       end
     end
+  end
 
-    // assertions
-    always_ff @(posedge clk) begin
-      if (rst_n && !clear && leave && !arrive && occupancy[b] == '0) begin
+  // assertions
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 64; b++) begin
+      if (rst_n && !clear && leave[b] && !arrive[b] && occupancy[b] == '0) begin
         $error("occupancy of bucket %0d below zero", b);
       end
     end
