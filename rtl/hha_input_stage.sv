@@ -7,7 +7,6 @@ module hha_input_stage (
   input  logic [127:0] tuple_tdata,
   input  logic         tuple_tlast,
   input  logic         open,
-  input  logic         enable,
   input  logic         clear,
   input  logic [30:0]  tag,
   output logic         last_seen,
@@ -29,8 +28,8 @@ module hha_input_stage (
   logic [31:0] i0_value;
 
   // The top holds the tag through a query, so we register it to keep the late
-  // control input off the tready path. The copy is current from the edge that
-  // sees the open, one cycle before the first beat can transfer.
+  // control input off the tready path. The copy is current two cycles before the
+  // first beat can transfer.
   always_ff @(posedge clk) begin
     query_tag <= tag;
   end
@@ -48,7 +47,7 @@ module hha_input_stage (
       tuple_tready <= 1'b0;
     end else begin
       last_seen <= last_next;
-      tuple_tready <= open & enable & !last_next;
+      tuple_tready <= open & !last_next;
     end
   end
 

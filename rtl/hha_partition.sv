@@ -48,6 +48,9 @@ module hha_partition #(
 );
 
   logic            gated_clk;
+  logic            query_open;
+  logic            query_clear;
+  logic [31:0]     query_threshold;
   logic            input_busy;
   logic            hash_valid;
   logic [63:0]     hash_key;
@@ -82,6 +85,22 @@ module hha_partition #(
     .gated_clk (gated_clk)
   );
 
+  // Boundary registers for the controls, which arrive late from the top. Open and
+  // clear are a cycle later than at the pins, which the top's drain wait allows for.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      query_open <= 1'b0;
+      query_clear <= 1'b0;
+    end else begin
+      query_open <= ctrl_open & ctrl_enable;
+      query_clear <= ctrl_clear;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    query_threshold <= ctrl_threshold;
+  end
+
   // I0 and H
   hha_input_stage u_input (
     .clk          (gated_clk),
@@ -90,9 +109,8 @@ module hha_partition #(
     .tuple_tready (tuple_tready),
     .tuple_tdata  (tuple_tdata),
     .tuple_tlast  (tuple_tlast),
-    .open         (ctrl_open),
-    .enable       (ctrl_enable),
-    .clear        (ctrl_clear),
+    .open         (query_open),
+    .clear        (query_clear),
     .tag          (ctrl_tag),
     .last_seen    (status_last),
     .tag_error    (status_tag_error),
@@ -112,7 +130,7 @@ module hha_partition #(
     .clk        (gated_clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .clear      (ctrl_clear),
+    .clear      (query_clear),
     .hash_valid (hash_valid),
     .hash_index (hash_index),
     .clearing   (status_clearing),
@@ -122,7 +140,7 @@ module hha_partition #(
 
   // Key and value ride beside the sketch into M
   always_ff @(posedge gated_clk) begin
-    if (!rst_n || ctrl_clear) begin
+    if (!rst_n || query_clear) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
@@ -151,7 +169,7 @@ module hha_partition #(
     if (!rst_n) begin
       table_clear <= 1'b0;
     end else begin
-      table_clear <= ctrl_clear;
+      table_clear <= query_clear;
     end
   end
 
@@ -160,7 +178,7 @@ module hha_partition #(
     .rst_n            (rst_n),
     .test_mode        (test_mode),
     .clear            (table_clear),
-    .threshold        (ctrl_threshold),
+    .threshold        (query_threshold),
     .m_valid          (m_valid),
     .m_key            (m_key),
     .m_value          (m_value),
@@ -188,7 +206,7 @@ module hha_partition #(
       status_saturated <= 1'b0;
     end else begin
       status_idle <= !(input_busy | s1_valid | s2_valid | s3_valid | m_valid | table_busy
-                       | ctrl_clear | status_clearing | table_clear);
+                       | query_clear | status_clearing | table_clear);
       status_saturated <= sketch_saturated | table_saturated;
     end
   end

@@ -4,6 +4,8 @@
 // two stages early, so DRAIN waits out that loop before it trusts status_idle,
 // and MERGE waits a few cycles before it trusts the merge engine's busy flag.
 module hha_query_ctrl #(
+  // A beat can still transfer 3 cycles into DRAIN and shows in all_idle 3 cycles
+  // later, so 5 is the least that works
   parameter int DRAIN_WAIT = 12,
   parameter int MERGE_WAIT = 4,
   parameter int CLEAR_WAIT = 128
