@@ -19,8 +19,15 @@ module hha_input_stage (
 
   logic [30:0] query_tag;
   logic        transfer;
+  logic [31:0] tag_bit_match;
+  logic [7:0]  tag_group_match;
   logic        tag_match;
-  logic        last_next;
+  logic        last_beat;
+  logic        ready_hold;
+  logic        ready_watch;
+  logic        ready_next;
+  logic        seen_hold;
+  logic        seen_watch;
   logic        i0_valid;
   logic        i0_tag_match;
   logic        i0_marker;
@@ -35,19 +42,36 @@ module hha_input_stage (
   end
 
   assign transfer = tuple_tvalid & tuple_tready;
-  assign tag_match = tuple_tdata[126:96] == query_tag;
+
+  // Tag compare as a tree of groups of four
+  assign tag_bit_match = {1'b1, ~(tuple_tdata[126:96] ^ query_tag)};
+
+  for (genvar g = 0; g < 8; g++) begin : g_tag_group
+    assign tag_group_match[g] = &tag_bit_match[4*g +: 4];
+  end
+
+  assign tag_match = &tag_group_match;
 
   // A wrong tag ignores tlast
-  assign last_next = !clear & (last_seen | (transfer & tuple_tlast & tag_match));
+  assign last_beat = tuple_tvalid & tuple_tlast & tag_match;
 
-  // tready falls in the cycle after the last beat
+  // tready falls in the cycle after the last beat. The hold and watch terms come
+  // from registers, so only the tag compare and one AND-OR stand between the pins
+  // and the tready and last-beat registers.
+  assign ready_hold = open & (clear | (!last_seen & !tuple_tready));
+  assign ready_watch = open & !clear & !last_seen & tuple_tready;
+  assign ready_next = ready_hold | (ready_watch & !last_beat);
+
+  assign seen_hold = !clear & last_seen;
+  assign seen_watch = !clear & tuple_tready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_seen <= 1'b0;
       tuple_tready <= 1'b0;
     end else begin
-      last_seen <= last_next;
-      tuple_tready <= open & !last_next;
+      last_seen <= seen_hold | (seen_watch & last_beat);
+      tuple_tready <= ready_next;
     end
   end
 
