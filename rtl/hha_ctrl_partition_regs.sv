@@ -20,21 +20,19 @@ module hha_ctrl_partition_regs (
   output logic [30:0] ctrl_tag,
   output logic [31:0] ctrl_threshold,
 
-  // From the partition and its channel
+  // From the partition
   input  logic        status_last,
   input  logic        status_idle,
   input  logic        status_clearing,
   input  logic        status_saturated,
   input  logic        status_tag_error,
-  input  logic        tuple_transfer,
 
   // To the centre
   output logic        last,
   output logic        idle,
   output logic        clearing,
   output logic        saturated,
-  output logic        tag_error,
-  output logic        transfer
+  output logic        tag_error
 );
 
   // Reset distribution stage for the partition and for the registers here
@@ -69,14 +67,12 @@ module hha_ctrl_partition_regs (
       clearing  <= 1'b0;
       saturated <= 1'b0;
       tag_error <= 1'b0;
-      transfer  <= 1'b0;
     end else begin
       last      <= status_last;
       idle      <= status_idle;
       clearing  <= status_clearing;
       saturated <= status_saturated;
       tag_error <= status_tag_error;
-      transfer  <= tuple_transfer;
     end
   end
 

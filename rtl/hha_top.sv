@@ -82,6 +82,7 @@ module hha_top #(
   logic [7:0][127:0] tuple_tdata;
   logic [7:0]        tuple_tlast;
   logic [7:0]        partition_tready;
+  logic [7:0]        channel_rst_n;
   logic [7:0]        partition_rst_n;
   logic [7:0]        ctrl_open;
   logic [7:0]        ctrl_enable;
@@ -234,11 +235,32 @@ module hha_top #(
   assign tuple_tlast[7] = tuple7_tlast;
   assign tuple7_tready = tuple_tready[7];
 
-  // No beat is taken from the assertion of rst_n on
-  assign tuple_tready = partition_tready & {8{core_rst_n}};
-
   // Partitions
   for (genvar n = 0; n < 8; n++) begin : g_partition
+    // No beat is taken from the assertion of rst_n on. Each channel has its own
+    // synchronizer beside its port, so the gate and the transfer tap stay local.
+    hha_reset_sync u_channel_reset_sync (
+      .clk       (clk),
+      .rst_in_n  (rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (channel_rst_n[n])
+    );
+
+    assign tuple_tready[n] = partition_tready[n] & channel_rst_n[n];
+
+    // Transfer tap for TUPLE_COUNT
+    logic transfer;
+
+    always_ff @(posedge clk) begin
+      if (!channel_rst_n[n]) begin
+        transfer <= 1'b0;
+      end else begin
+        transfer <= tuple_tvalid[n] & partition_tready[n];
+      end
+    end
+
+    assign centre_transfer[n] = transfer;
+
     hha_ctrl_partition_regs u_ctrl (
       .clk              (clk),
       .core_rst_n       (core_rst_n),
@@ -260,13 +282,11 @@ module hha_top #(
       .status_clearing  (status_clearing[n]),
       .status_saturated (status_saturated[n]),
       .status_tag_error (status_tag_error[n]),
-      .tuple_transfer   (tuple_tvalid[n] & tuple_tready[n]),
       .last             (centre_last[n]),
       .idle             (centre_idle[n]),
       .clearing         (centre_clearing[n]),
       .saturated        (centre_saturated[n]),
-      .tag_error        (centre_tag_error[n]),
-      .transfer         (centre_transfer[n])
+      .tag_error        (centre_tag_error[n])
     );
   end
 
