@@ -403,8 +403,10 @@ already synchronized at the top.  ``K`` is the table size (``TABLE_ENTRIES``).
      - Tuple channel, as at the top
    * - ``tuple_tready``
      - out
-     - High while ``ctrl_open`` and ``ctrl_enable`` are high and the last
-       beat has not been seen; low from the cycle after the last beat
+     - High from the second cycle after ``ctrl_open`` and ``ctrl_enable``
+       are both high until the last beat is seen.  Low from the cycle after
+       the last beat, and from the second cycle after ``ctrl_open`` or
+       ``ctrl_enable`` falls
    * - ``ctrl_open``
      - in
      - The query is in OPEN
