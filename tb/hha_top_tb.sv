@@ -1017,6 +1017,16 @@ module hha_top_tb;
     configure(8'h07, 32'h0, 32'h3, 31'h11);
     run_probe_query(31'h11);
 
+    // A query with no channel enabled ends at once and reports nothing
+    build_probe_query(31'h12);
+    record_total = 0;
+    expect_words = '{default: 32'd0};
+    write_ok(CHANNEL_ENABLE, 32'h0);
+    write_ok(QUERY_TAG, 32'h12);
+    open_query(8'h00, 31'h12, 1'b1);
+    wait_query_done(NO_FORCE_END);
+    check_query_end(1'b1);
+
     // Configuration written back to back behind stale values, then OPEN at once
     name = names.size() != 0 ? names[0] : "workload";
     load_case(name);
@@ -1047,7 +1057,7 @@ module hha_top_tb;
       else if ((apb_data[15:8] & ~last_seen) != 8'd0 || (last_before & ~apb_data[15:8]) != 8'd0)
         fail($sformatf("STATUS last flags %02h, bench saw %02h to %02h", apb_data[15:8], last_before, last_seen));
     end else begin
-      $display("note: case %s left OPEN before the reads while counting", name);
+      fail($sformatf("case %s is too short for the reads while counting", name));
     end
     // The query cannot be back in IDLE while OPEN still runs
     if (open_running) write_error(CONTROL, COMMAND_OPEN);
@@ -1205,6 +1215,11 @@ module hha_top_tb;
     read_expect(CORE_STATE, 32'h0, 32'h1);
     @(posedge pclk);
     if (irq_sampled) fail("irq high after the APB reset");
+    if (open_running) begin
+      apb_read(STATUS);
+      if (open_running && (apb_error || apb_data[2:0] != PHASE_OPEN))
+        fail($sformatf("STATUS reads %08h after an APB reset in OPEN", apb_data));
+    end
 
     // No command reached the core, so the query ends with every record
     irq_enabled = 0;
