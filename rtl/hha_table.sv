@@ -38,6 +38,23 @@ module hha_table #(
   localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam int ADDRESS_BITS = (ENTRIES > 64) ? 7 : 6;
 
+  // Greater-than as a tree over nibbles, because it heads the path to the clock gates
+  function automatic logic above(input logic [31:0] left, input logic [31:0] right);
+    logic [7:0] greater;
+    logic [7:0] equal;
+    for (int nibble = 0; nibble < 8; nibble++) begin
+      greater[nibble] = left[4*nibble +: 4] > right[4*nibble +: 4];
+      equal[nibble] = left[4*nibble +: 4] == right[4*nibble +: 4];
+    end
+    for (int width = 1; width < 8; width = 2 * width) begin
+      for (int low = 0; low + width < 8; low = low + 2 * width) begin
+        greater[low] = greater[low + width] || (equal[low + width] && greater[low]);
+        equal[low] = equal[low + width] && equal[low];
+      end
+    end
+    return greater[0];
+  endfunction
+
   // request registers
 
   logic                 probe_m_valid;
@@ -79,7 +96,7 @@ module hha_table #(
   logic                  d_victim_found;
   logic                  d_victim_free;
   logic [5:0]            d_victim_bucket;
-  logic [31:0]           d_table_minimum;
+  logic [31:0]           d_admit_limit;
 
   // W
   logic                  w_valid;
@@ -208,7 +225,7 @@ module hha_table #(
   logic [ENTRIES-1:0]    victim;
   logic [INDEX_BITS-1:0] victim_index;
   logic [5:0]            victim_bucket;
-  logic [31:0]           table_minimum;
+  logic [31:0]           admit_limit;
 
   hha_victim #(
     .ENTRIES    (ENTRIES),
@@ -217,6 +234,7 @@ module hha_table #(
     .clk               (clk),
     .rst_n             (rst_n),
     .clear             (clear),
+    .threshold         (threshold),
     .entry_valid       (entry_valid),
     .entry_busy        (entry_busy),
     .excluded          (excluded),
@@ -239,7 +257,7 @@ module hha_table #(
     .victim            (victim),
     .victim_index      (victim_index),
     .victim_bucket     (victim_bucket),
-    .table_minimum     (table_minimum)
+    .admit_limit       (admit_limit)
   );
 
   // match against the entries of the tuples ahead
@@ -270,7 +288,7 @@ module hha_table #(
   assign hit = hit_new || hit_old;
   assign hit_index = hit_new ? w_index : d_match_index;
 
-  assign estimate_above = d_estimate > d_table_minimum && d_estimate > threshold;
+  assign estimate_above = above(d_estimate, d_admit_limit);
   assign admit = d_valid && !hit_new && !hit_old && d_victim_found && estimate_above;
 
   assign key_load = {ENTRIES{admit}} & d_victim;
@@ -339,7 +357,7 @@ module hha_table #(
     d_victim_found <= victim_found;
     d_victim_free <= victim_free;
     d_victim_bucket <= victim_bucket;
-    d_table_minimum <= table_minimum;
+    d_admit_limit <= admit_limit;
 
     // D to W
     w_hit <= hit;

@@ -11,6 +11,7 @@ module hha_victim #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       clear,
+  input  logic [31:0]                threshold,
   // entry state
   input  logic [ENTRIES-1:0]         entry_valid,
   input  logic [ENTRIES-1:0]         entry_busy,
@@ -39,7 +40,7 @@ module hha_victim #(
   output logic [ENTRIES-1:0]         victim,
   output logic [INDEX_BITS-1:0]      victim_index,
   output logic [5:0]                 victim_bucket,
-  output logic [31:0]                table_minimum
+  output logic [31:0]                admit_limit
 );
 
   localparam int OCCUPANCY_BITS = $clog2(ENTRIES + 1);
@@ -59,6 +60,12 @@ module hha_victim #(
     if (bucket_number == 6'd0) begin
       upper_edge = '0;
     end
+  endfunction
+
+  // The admission test takes the larger of the table minimum and the threshold,
+  // worked out per search while the pick runs, so D has a single compare
+  function automatic logic [31:0] larger(input logic [31:0] left, input logic [31:0] right);
+    return (left > right) ? left : right;
   endfunction
 
   // entry buckets
@@ -218,7 +225,7 @@ module hha_victim #(
       .index   (search_index[slot])
     );
 
-    assign search_edge[slot] = upper_edge(search_bucket[slot]);
+    assign search_edge[slot] = larger(upper_edge(search_bucket[slot]), threshold);
   end
 
   // order of the buckets, worked out while the searches run
@@ -236,7 +243,7 @@ module hha_victim #(
   end
 
   assign returning_eligible = returning && |(eligible & returning_entry);
-  assign returning_edge = upper_edge(returning_bucket);
+  assign returning_edge = larger(upper_edge(returning_bucket), threshold);
 
   // choose
   logic                  bucket_found;
@@ -263,17 +270,17 @@ module hha_victim #(
       victim = free_first;
       victim_index = free_index;
       victim_bucket = '0;
-      table_minimum = '0;
+      admit_limit = threshold;
     end else if (returning_wins) begin
       victim = returning_entry;
       victim_index = returning_index;
       victim_bucket = returning_bucket;
-      table_minimum = returning_edge;
+      admit_limit = returning_edge;
     end else begin
       victim = search_first[best];
       victim_index = search_index[best];
       victim_bucket = search_bucket[best];
-      table_minimum = search_edge[best];
+      admit_limit = search_edge[best];
     end
   end
 
