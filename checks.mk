@@ -17,7 +17,7 @@ SCAN_MAX_LENGTH := 400
 SLVT_LIMIT := 0.32
 
 .PHONY: check-own check-scan check-scan-partition check-scan-top check-scan-top-quick check-xprop \
-  check-xprop-rtl check-xprop-partition check-xprop-top check-slvt
+  check-xprop-rtl check-xprop-partition check-xprop-top check-xprop-placed check-slvt
 
 # every check runs, whichever fails
 check-own:
@@ -62,6 +62,12 @@ check-xprop-partition:
 check-xprop-top:
 	$(XPROP) --name hha_top --netlist $(TOP_SYNTH_NETLIST) --netlist $(PART_SYNTH_NETLIST) \
 	  --simulate '$(SIM_GATES)' --out $(CHECKS)/xprop/hha_top
+
+# The stitched netlists as well: a chain's last flop drives scan_out in functional mode
+# too. Not part of check-own, and about five minutes.
+check-xprop-placed:
+	$(XPROP) --name placed --netlist $(TOP_PLACED_NETLIST) --netlist $(PART_PLACED_NETLIST) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/xprop/placed
 
 check-slvt:
 	$(CHECK_PYTHON) scripts/check_slvt.py --limit $(SLVT_LIMIT) \

@@ -1,5 +1,5 @@
 `timescale 1ns/1fs
-// Four-state reset check of hha_top: no control output may be unknown after both resets
+// Four-state reset check of hha_top, which must leave no control output unknown after reset
 module hha_xcheck_tb;
 
   localparam real CORE_PERIOD = 0.833333;
