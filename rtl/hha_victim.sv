@@ -229,9 +229,9 @@ module hha_victim #(
   end
 
   // order of the buckets, worked out while the searches run
-  logic [2:0] extra_below;
-  logic [3:0] returning_below;
-  logic       returning_eligible;
+  logic [2:0]  extra_below;
+  logic [3:0]  returning_below;
+  logic        returning_eligible;
   logic [31:0] returning_edge;
 
   for (genvar slot = 0; slot < 3; slot++) begin : g_extra_below
