@@ -1140,6 +1140,7 @@ module hha_top_tb;
     write_ok(QUERY_TAG, 32'h22);
     read_expect(QUERY_TAG, 32'h22);
     write_error(CONTROL, COMMAND_OPEN);
+    write_error(ERRORS, 32'h0000_FFFF);
     read_error(TUPLE_COUNT);
     read_error(ERRORS);
     read_expect(CORE_STATE, 32'h1, 32'h1);
@@ -1394,8 +1395,8 @@ module hha_top_tb;
 
     // Watchdog, a few times the longest run seen on the RTL
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 40.0 + 30.0 * names.size();
-    if (test_name == "sweep_core") watchdog_us = watchdog_us + 300.0;
-    if (test_name == "sweep_apb") watchdog_us = watchdog_us + 150.0;
+    if (test_name == "sweep_core") watchdog_us = watchdog_us + 160.0;
+    if (test_name == "sweep_apb") watchdog_us = watchdog_us + 60.0;
     fork
       begin
         #(watchdog_us * 1000.0);
