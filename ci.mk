@@ -4,7 +4,7 @@ SIGNOFF := signoff
 SIGNOFF_CORES := 4
 CI_OUT := $(BUILD)/ci
 LEVELS := hha_partition hha_top
-CI_STEPS := ci-model ci-function ci-flow ci-early
+CI_STEPS := ci-model ci-function ci-flow ci-early ci-own
 
 .PHONY: ci $(CI_STEPS) ci-function-hha_partition ci-function-hha_top
 
@@ -32,3 +32,7 @@ ci-function-%:
 ci-early:
 	$(SIGNOFF) run signoff/hha_partition.toml -j $(SIGNOFF_CORES) --early $(PART)/place/place.def --out $(CI_OUT)/hha_partition-early
 	$(SIGNOFF) run signoff/hha_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/place/place.def --out $(CI_OUT)/hha_top-early
+
+# the project's own checks on the netlists the flow just made
+ci-own:
+	$(MAKE) -k check-scan-partition check-scan-top-quick check-xprop check-slvt

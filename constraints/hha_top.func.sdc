@@ -65,8 +65,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_scan_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_scan_outputs
 
-# Resets assert asynchronously and are released through synchronizers, so only their delay is bounded
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# Resets assert asynchronously and are released through synchronizers, so only their delay is bounded.
+# The partitions take rst_n through two register stages, so every tready gate has two periods to fall.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

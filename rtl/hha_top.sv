@@ -71,6 +71,7 @@ module hha_top #(
 );
 
   logic              core_rst_n;
+  logic              core_rst_staged_n;
   logic              apb_rst_n;
   logic              merge_rst_n;
   logic              control_rst_n;
@@ -177,17 +178,23 @@ module hha_top #(
     .rst_out_n (apb_rst_n)
   );
 
-  // Reset distribution stages, so that the synchronizer drives only these and the port gates
+  // Reset distribution stages, so that the synchronizer drives only these. The extra
+  // stage makes every core register take its reset at the third edge after rst_n falls,
+  // which gives each channel's tready gate two periods to fall first.
   always_ff @(posedge clk) begin
-    merge_rst_n <= core_rst_n;
+    core_rst_staged_n <= core_rst_n;
   end
 
   always_ff @(posedge clk) begin
-    control_rst_n <= core_rst_n;
+    merge_rst_n <= core_rst_staged_n;
   end
 
   always_ff @(posedge clk) begin
-    registers_rst_n <= core_rst_n;
+    control_rst_n <= core_rst_staged_n;
+  end
+
+  always_ff @(posedge clk) begin
+    registers_rst_n <= core_rst_staged_n;
   end
 
   always_ff @(posedge pclk) begin
@@ -263,7 +270,7 @@ module hha_top #(
 
     hha_ctrl_partition_regs u_ctrl (
       .clk              (clk),
-      .core_rst_n       (core_rst_n),
+      .core_rst_n       (core_rst_staged_n),
       .open             (query_ctrl_open),
       .enable           (query_ctrl_enable[n]),
       .clock_on         (query_ctrl_clock_on),

@@ -10,17 +10,19 @@ set partitions [instances_of hha_partition]
 set part_width [um [[[lindex $partitions 0] getMaster] getWidth]]
 set part_height [um [[[lindex $partitions 0] getMaster] getHeight]]
 
-# Outline. West to east: an edge strip, P0, a channel, P1, the centre column, P2, a
-# channel, P3 and an edge strip. South to north: the south row at the die edge, the
-# row channel, the north row and the north channel. Widths are on a 0.432 um grid,
-# where sites and the M3 and M5 tracks meet, and heights on row pairs.
+# Outline. South to north: a south strip for the port buffers and tready gates of the
+# south row, the south row, the row channel, the north row and the north channel. West
+# to east: an edge strip, P0, a channel, P1, the centre column, P2, a channel, P3 and an
+# edge strip, with the centre column taking whatever width gives 1.6:1. Widths are on
+# a 0.432 um grid, where sites and the M3 and M5 tracks meet, and heights on row pairs.
 set channel [snap_down 12.0 0.432]
 set margin [snap_down 11.0 0.432]
-set centre [snap 90.0 0.432]
 set row_channel [snap_down 12.0 0.54]
 set north_channel [snap_down 12.0 0.54]
+set south_channel [snap_down 8.0 0.54]
+set height [expr {2 * $part_height + $row_channel + $north_channel + $south_channel}]
+set centre [snap [expr {1.6 * $height - 4 * $part_width - 2 * $channel - 2 * $margin}] 0.432]
 set width [expr {4 * $part_width + 2 * $channel + 2 * $margin + $centre}]
-set height [expr {2 * $part_height + $row_channel + $north_channel}]
 puts [format "die %.3f x %.3f um, aspect %.3f" $width $height [expr {$width / $height}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
@@ -36,14 +38,14 @@ foreach column {0 1 2 3} {
   lappend columns $x
   set x [expr {$x + $part_width + ($column == 1 ? $centre : $channel)}]
 }
-set north_row [expr {$part_height + $row_channel}]
+set north_row [expr {$south_channel + $part_height + $row_channel}]
 foreach inst $partitions {
   regexp {(\d+)$} [$inst getName] -> index
   set x [lindex $columns [expr {$index % 4}]]
   if {$index < 4} {
     place_block $inst $x $north_row R0
   } else {
-    place_block $inst $x 0 MX
+    place_block $inst $x $south_channel MX
   }
 }
 set centre_west [expr {[lindex $columns 1] + $part_width}]
@@ -103,8 +105,8 @@ place_pin_row $centre_pins north [expr {$middle - $centre_span / 2}] [expr {$mid
 source flow/hha_top/pdn.tcl
 
 set settings [open [stage_dir floorplan]/settings.json w]
-puts $settings [format {{"width_um": %.3f, "height_um": %.3f, "keepout": [%s], "channel_um": %.3f, "row_channel_um": %.3f, "north_channel_um": %.3f, "centre_um": %.3f}} \
-  $width $height [join $keepout ", "] $channel $row_channel $north_channel $centre]
+puts $settings [format {{"width_um": %.3f, "height_um": %.3f, "keepout": [%s], "channel_um": %.3f, "row_channel_um": %.3f, "north_channel_um": %.3f, "south_channel_um": %.3f, "centre_um": %.3f}} \
+  $width $height [join $keepout ", "] $channel $row_channel $north_channel $south_channel $centre]
 close $settings
 
 swap_scan_flops scan_en
