@@ -355,8 +355,11 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
      - What the other domain sees
    * - ``rst_n`` alone
      - The query, the tables, the sketches and every core register return to
-       their reset state.  ``tready`` and ``result_tvalid`` are low from the
-       assertion on.  After release the core runs CLEAR (128 cycles and a few
+       their reset state.  Each ``tready`` falls asynchronously with the
+       assertion, within two core periods, and every core register takes the
+       reset at the third clock edge after it, so no beat is accepted by
+       logic in reset.  ``result_tvalid`` falls with the assertion too.  After
+       release the core runs CLEAR (128 cycles and a few
        more) and enters IDLE.
      - The APB registers keep their values.  While the core is in reset,
        ``CORE_STATE[0]`` reads 1, a configuration write is stored and
