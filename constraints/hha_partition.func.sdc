@@ -34,8 +34,12 @@ set_input_delay {*}$outside -min 0 $tuple_inputs
 set_output_delay {*}$outside -max [expr {0.45 * $core_period}] [get_ports tuple_tready]
 set_output_delay {*}$outside -min 0 [get_ports tuple_tready]
 
+# Reset: the top drives it from a register stage placed beside each partition
+set_input_delay {*}$outside -max [expr {0.40 * $core_period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
 # Control, walk and probe: registered in the top, which needs most of the cycle to cross the die
-set top_inputs [get_ports {rst_n ctrl_* walk_valid walk_index* probe_valid probe_key*}]
+set top_inputs [get_ports {ctrl_* walk_valid walk_index* probe_valid probe_key*}]
 set_input_delay {*}$outside -max [expr {0.60 * $core_period}] $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 
