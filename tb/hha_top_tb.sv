@@ -302,7 +302,7 @@ module hha_top_tb;
     query_armed = 1'b1;
   endtask
 
-  // Leftover beats are dropped once the query is over or the core is reset
+  // Leftover beats, and those held through a core reset, are dropped
   task automatic disarm_query();
     query_armed = 1'b0;
     query_started = 1'b0;
@@ -619,11 +619,6 @@ module hha_top_tb;
       pulse_core_reset(length);
       pulse_apb_reset(length);
     join
-  endtask
-
-  // The aborted query leaves beats with the scan engines, which the bench drops
-  task automatic drop_aborted_query();
-    disarm_query();
   endtask
 
   // Wait for the core to leave reset and finish its CLEAR
@@ -1117,7 +1112,7 @@ module hha_top_tb;
     apb_read(STATUS);
     if (!apb_error && apb_data[2:0] != PHASE_CLEAR)
       fail($sformatf("STATUS reads phase %0d just after a core reset", apb_data[2:0]));
-    drop_aborted_query();
+    disarm_query();
     wait_core_state(1'b0);
     wait_core_idle();
     expect_core_registers_clear();
@@ -1250,7 +1245,7 @@ module hha_top_tb;
 
     apb_start_now = 1'b1;
     write_ok(CHANNEL_ENABLE, 32'(case_enable));
-    drop_aborted_query();
+    disarm_query();
     read_expect(CHANNEL_ENABLE, 32'(case_enable));
     read_expect(ADMIT_THRESHOLD, 32'h0);
     read_expect(OUTPUT_THRESHOLD, 32'h0);
@@ -1311,7 +1306,7 @@ module hha_top_tb;
           if (apb_setup_edge - t0 > 0.01 || t0 - apb_setup_edge > 0.01) fail("sweep write started off its edge");
         end
       join
-      drop_aborted_query();
+      disarm_query();
       apb_read(QUERY_TAG);
       if (!write_error_seen && apb_data[30:0] != tag)
         fail($sformatf("core reset at %0d: QUERY_TAG reads %08h after a good write of %08h", k, apb_data, tag));
