@@ -1,0 +1,57 @@
+# Equivalence of each level's last netlist with its RTL, for the Makefile
+
+EQUIV := eqcheck
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_JOB := $(PYTHON) tools/equiv/job.py
+EQUIV_SYNTH_SCRIPT := $(SYNTH_SCRIPT)
+
+# The partition proves in about 10 s and the top in under a minute, so the budget only
+# stops a run that has lost its way. The timeout covers the certificate check after it.
+EQUIV_WALL := 1200
+EQUIV_MEMORY := 16
+EQUIV_TIMEOUT := $(shell echo $$(( $(EQUIV_WALL) + 300 )))
+
+# Scan is held off and the chains' outputs are left out on both sides, because the
+# RTL ties them low and the flow stitches them after synthesis.
+EQUIV_HELD := scan_en=0 test_mode=0
+EQUIV_PORTS_OFF := scan_out
+
+# A netlist of one level can be given in place of the flow's last (EQUIV_NETLIST=file).
+EQUIV_NETLIST ?=
+
+# $(call equiv_level,level,files,sdc,black boxes,kept modules,clocks)
+define equiv_level
+@echo "equiv: $(1) reference, synthesis with stages, job"
+@rm -rf $(EQUIV_DIR)/$(1)
+@mkdir -p $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/synth
+
+@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --blackbox ,$(4)) \
+  $(addprefix --remove-port ,$(EQUIV_PORTS_OFF)) --findings $(EQUIV_DIR)/$(1)/in/ref.findings \
+  -o $(EQUIV_DIR)/$(1)/in/ref.v $(2) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 \
+  || { tail -5 $(EQUIV_DIR)/$(1)/ref.log; echo "equiv: $(1) reference not written"; exit 1; }
+
+@EQUIV_STAGES=$(EQUIV_DIR)/$(1)/in/stages EQUIV_SYNTH_SCRIPT=$(EQUIV_SYNTH_SCRIPT) \
+  $(call synthesize,$(1),$(2),$(3),$(4),$(5),$(EQUIV_DIR)/$(1)/synth) \
+  || { tail -5 $(EQUIV_DIR)/$(1)/synth/synth.log; echo "equiv: $(1) synthesis for hints failed"; exit 1; }
+
+@$(EQUIV_JOB) write --level $(1) --dir $(EQUIV_DIR)/$(1) --build $(BUILD) $(if $(EQUIV_NETLIST),--netlist $(EQUIV_NETLIST)) \
+  --lib $(SLOW_LIBS) $(MACRO_LIBS) --clock $(6) --constant $(EQUIV_HELD) --remove-port $(EQUIV_PORTS_OFF) \
+  --threads $(THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY)
+
+@cd $$(realpath $(EQUIV_DIR)/$(1)) && { timeout -k 30 $(EQUIV_TIMEOUT) $(EQUIV) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit_code; }
+@$(EQUIV_JOB) result --level $(1) --dir $(EQUIV_DIR)/$(1)
+endef
+
+.PHONY: equiv equiv-partition equiv-top
+equiv: equiv-partition equiv-top
+
+# The stages come from the flow's own synthesis script with -stages added.
+equiv-partition equiv-top: private SYNTH_SCRIPT := tools/equiv/synth_stages.tcl
+
+equiv-partition:
+	$(call equiv_level,hha_partition,$(PART_FILES),$(PART_SDC),,,clk)
+
+# The partitions are black boxes here, compared at their pins, as they are proved on their own.
+equiv-top:
+	$(call equiv_level,hha_top,$(TOP_FILES),$(TOP_SDC),hha_partition,$(TOP_KEEP),clk pclk)
