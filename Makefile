@@ -43,7 +43,9 @@ design_files = $(filter-out models/%,$(shell $(PYTHON) -c 'import json,sys; prin
 PART_FILES ?= $(call design_files,designs/hha_partition.json)
 TOP_FILES ?= $(call design_files,designs/hha_top.json)
 PART_SDC ?= constraints/hha_partition.func.sdc
+PART_SHIFT_SDC ?= constraints/hha_partition.shift.sdc
 TOP_SDC ?= constraints/hha_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/hha_top.shift.sdc
 # modules of u_merge.u_pair*, u_merge.u_chain_* and u_merge.u_fifo, which placement groups
 TOP_KEEP := hha_pair_add hha_chain_add hha_result_fifo
 
@@ -62,9 +64,41 @@ $(1)/inputs.sha: FORCE $(2)
 	  else mv $(1)/inputs.sha.new $(1)/inputs.sha; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all FORCE synth-partition floorplan-partition place-partition abstract-partition \
-  synth-top floorplan-top place-top pictures check-floorplan ci-flow clean
-all: place-partition abstract-partition place-top pictures check-floorplan
+# Stages after placement, alike at both levels. Each stage keeps its database, and the
+# final stage writes the level's database, DEF, netlist and parasitics, then the flow
+# check's findings last.
+# $(call layout_stages,level,folder,flow inputs)
+define layout_stages
+$(call stage_inputs,$(2)/cts,$(2)/place/place.odb $(3) flow/$(1)/cts.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS))
+$(2)/cts/cts.odb: $(2)/cts/inputs.sha
+	$$(call pnr,flow/$(1)/cts.tcl,$$(@D)/cts.log)
+
+$(call stage_inputs,$(2)/grt,$(2)/cts/cts.odb $(3) flow/$(1)/grt.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS))
+$(2)/grt/grt.odb: $(2)/grt/inputs.sha
+	$$(call pnr,flow/$(1)/grt.tcl,$$(@D)/grt.log)
+
+$(call stage_inputs,$(2)/route,$(2)/grt/grt.odb $(3) flow/$(1)/route.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS))
+$(2)/route/route.odb: $(2)/route/inputs.sha
+	$$(call pnr,flow/$(1)/route.tcl,$$(@D)/route.log)
+
+$(call stage_inputs,$(2)/final,$(2)/route/route.odb $(3) flow/$(1)/final.tcl,$(PNR_VERSION) $(THREADS))
+$(2)/final/checks.json: $(2)/final/inputs.sha
+	$$(call pnr,flow/$(1)/final.tcl,$$(@D)/final.log)
+$(2)/final/$(1).def $(2)/final/$(1).odb: $(2)/final/checks.json ;
+endef
+
+# GDS by KLayout from the final DEF, with the platform's layer map
+GDS_SCRIPT := flow/gds.py
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# $(call stream,top,def,lefs,gds files,allowed empty,out)
+stream = klayout -zz -rd top=$(1) -rd def_file=$(2) -rd lef_files='$(3)' -rd gds_files='$(4)' \
+  -rd allow_empty='$(5)' -rd tech_file=$(KLAYOUT_TECH) -rd out_file=$(6) -r $(GDS_SCRIPT) > $(6:.gds=_gds.log) 2>&1
+
+.PHONY: all FORCE synth-partition floorplan-partition place-partition cts-partition \
+  route-partition gds-partition abstract-partition synth-top floorplan-top place-top cts-top \
+  route-top gds-top pictures check-floorplan ci-flow clean
+all: gds-partition abstract-partition gds-top pictures check-floorplan
 
 FORCE:
 
@@ -72,6 +106,9 @@ FORCE:
 synth-partition: $(PART)/synth/hha_partition.v
 floorplan-partition: $(PART)/floorplan/floorplan.odb
 place-partition: $(PART)/place/place.odb
+cts-partition: $(PART)/cts/cts.odb
+route-partition: $(PART)/route/route.odb
+gds-partition: $(PART)/final/hha_partition.gds
 abstract-partition: $(PART)/abstract/hha_partition.lef
 
 $(eval $(call stage_inputs,$(PART)/synth,$(PART_FILES) $(PART_SDC) $(SYNTH_SCRIPT),\
@@ -79,7 +116,7 @@ $(eval $(call stage_inputs,$(PART)/synth,$(PART_FILES) $(PART_SDC) $(SYNTH_SCRIP
 $(PART)/synth/hha_partition.v: $(PART)/synth/inputs.sha
 	$(call synthesize,hha_partition,$(PART_FILES),$(PART_SDC),,,$(@D))
 
-PART_FLOW = $(FLOW_LIB) flow/hha_partition/setup.tcl $(PART_SDC)
+PART_FLOW = $(FLOW_LIB) flow/hha_partition/setup.tcl $(PART_SDC) $(PART_SHIFT_SDC)
 
 $(eval $(call stage_inputs,$(PART)/floorplan,$(PART)/synth/hha_partition.v $(PART_FLOW) \
   flow/hha_partition/floorplan.tcl flow/hha_partition/pdn.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS)))
@@ -91,9 +128,16 @@ $(eval $(call stage_inputs,$(PART)/place,$(PART)/floorplan/floorplan.odb $(PART_
 $(PART)/place/place.odb: $(PART)/place/inputs.sha
 	$(call pnr,flow/hha_partition/place.tcl,$(@D)/place.log)
 
-# one session a corner, so each view keeps its own clock-to-output
+$(eval $(call layout_stages,hha_partition,$(PART),$(PART_FLOW)))
+
+# The register files have no layout in the kit.
+PART_LEFS := $(LEFS)
+$(PART)/final/hha_partition.gds: $(PART)/final/hha_partition.def $(GDS_SCRIPT)
+	$(call stream,hha_partition,$<,$(PART_LEFS),$(CELL_GDS),fakeregfile_.*,$@)
+
+# Views of the routed partition, one session a corner, so each keeps its own clock-to-output
 ABSTRACT_CORNERS := ss tt ff
-$(eval $(call stage_inputs,$(PART)/abstract,$(PART)/place/place.odb $(PART_FLOW) \
+$(eval $(call stage_inputs,$(PART)/abstract,$(PART)/final/hha_partition.odb $(PART_FLOW) \
   flow/hha_partition/abstract.tcl,$(PNR_VERSION)))
 $(PART)/abstract/hha_partition.lef: $(PART)/abstract/inputs.sha
 	for corner in $(ABSTRACT_CORNERS); do \
@@ -104,6 +148,9 @@ $(PART)/abstract/hha_partition.lef: $(PART)/abstract/inputs.sha
 synth-top: $(TOP)/synth/hha_top.v
 floorplan-top: $(TOP)/floorplan/floorplan.odb
 place-top: $(TOP)/place/place.odb
+cts-top: $(TOP)/cts/cts.odb
+route-top: $(TOP)/route/route.odb
+gds-top: $(TOP)/final/hha_top.gds
 
 $(eval $(call stage_inputs,$(TOP)/synth,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT),\
   $(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(TOP_KEEP) $(THREADS)))
@@ -112,7 +159,7 @@ $(TOP)/synth/hha_top.v: $(TOP)/synth/inputs.sha
 
 PART_VIEWS := $(PART)/abstract/hha_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(PART)/abstract/hha_partition_$(corner).lib)
 $(filter %.lib,$(PART_VIEWS)): $(PART)/abstract/hha_partition.lef ;
-TOP_FLOW = $(FLOW_LIB) flow/hha_top/setup.tcl $(TOP_SDC) $(PART_VIEWS)
+TOP_FLOW = $(FLOW_LIB) flow/hha_top/setup.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(PART_VIEWS)
 
 $(eval $(call stage_inputs,$(TOP)/floorplan,$(TOP)/synth/hha_top.v $(TOP_FLOW) \
   flow/hha_top/floorplan.tcl flow/hha_top/pdn.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS)))
@@ -124,9 +171,16 @@ $(eval $(call stage_inputs,$(TOP)/place,$(TOP)/floorplan/floorplan.odb $(TOP_FLO
 $(TOP)/place/place.odb: $(TOP)/place/inputs.sha
 	$(call pnr,flow/hha_top/place.tcl,$(@D)/place.log)
 
-# pictures of the placed levels
-pictures: $(PART)/place/place.png $(TOP)/place/place.png
-$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+$(eval $(call layout_stages,hha_top,$(TOP),$(TOP_FLOW)))
+
+# The partitions' layout comes from their own GDS.
+$(TOP)/final/hha_top.gds: $(TOP)/final/hha_top.def $(PART)/final/hha_partition.gds $(GDS_SCRIPT)
+	$(call stream,hha_top,$<,$(LEFS) $(PART)/abstract/hha_partition.lef,\
+	  $(PART)/final/hha_partition.gds $(CELL_GDS),fakeregfile_.*,$@)
+
+# pictures of the routed levels
+pictures: $(PART)/final/hha_partition.png $(TOP)/final/hha_top.png
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	FLOW_DEF=$(BUILD)/$*.def FLOW_PICTURE=$@ FLOW_BLOCK_LEFS='$(if $(findstring hha_top,$*),$(PART)/abstract/hha_partition.lef)' \
 	  $(call view,flow/picture.tcl,$(BUILD)/$*_picture.log)
 
@@ -137,10 +191,20 @@ check-floorplan: $(PART)/place/place.odb $(TOP)/place/place.odb
 	$(PYTHON) scripts/check_floorplan.py --level hha_top --def $(TOP)/place/place.def \
 	  --settings $(TOP)/place/settings.json --lef $(PART)/abstract/hha_partition.lef
 
-# what CI runs of the flow: both levels as far as they go, then the check
+# What CI runs of the flow: each level through detailed routing and its final check, as
+# far as it gets. A level that fails stops the levels above it; the check of every level
+# that got there still runs. Tools take 4 threads each, and at most two run side by side.
+FLOW_CHECK := $(PYTHON) scripts/check_flow.py --pending signoff/pending
 ci-flow:
-	$(MAKE) place-partition abstract-partition place-top
-	$(MAKE) check-floorplan
+	@status=0; \
+	$(MAKE) -j2 $(PART)/final/checks.json || status=1; \
+	if [ $$status -eq 0 ]; then $(MAKE) -j2 abstract-partition $(TOP)/final/checks.json || status=1; fi; \
+	for level in hha_partition hha_top; do \
+	  if [ -f $(BUILD)/$$level/final/checks.json ]; then $(FLOW_CHECK) $(BUILD)/$$level/final/checks.json || status=1; \
+	  else echo "ci-flow: $$level did not reach its final stage"; status=1; fi; \
+	done; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(PART) $(TOP)

@@ -1,27 +1,51 @@
 # Shared procedures of the flow
 
-# views of one corner; make exports the kit's file lists
-proc read_views {corner} {
+# Views of one corner, or of several for repair. Make exports the kit's file lists.
+proc read_views {corners} {
   foreach lef [concat $::env(LEFS) $::block_lefs] {
     read_lef $lef
   }
-  set libraries [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
-  foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+  set several [expr {[llength $corners] > 1}]
+  if {$several} {
+    define_corners {*}$corners
   }
-  foreach lib [dict get $::block_libs $corner] {
-    read_liberty $lib
+  foreach corner $corners {
+    set libraries [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
+    foreach lib [concat $::env($libraries) $::env(MACRO_LIBS) [dict get $::block_libs $corner]] {
+      if {$several} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
   set_dont_use $::env(LAYOUT_DONT_USE)
 }
 
+# Once the tree is built, the SDC measures port budgets from the registers' mean clock
+# arrival, so it is read again after every change of the tree.
 proc read_constraints {period_ps {sdc ""}} {
   if {$sdc eq ""} {
     set sdc $::sdc
   }
   set ::env(HHA_CORE_PERIOD_PS) $period_ps
   read_sdc $sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  read_wire_values
+}
+
+# Wire values for estimates. The platform prices clock wires at 51 ohm/um, but the tree
+# is routed on M5 at 19. Without the extraction rules, estimates on global routes put
+# several times the extracted load on short nets, so hold repaired on them failed once
+# extracted. M8 and M9 have no resistance in the platform's values.
+proc read_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
 proc stage_dir {stage} {
@@ -30,8 +54,8 @@ proc stage_dir {stage} {
   return $dir
 }
 
-proc open_stage {stage {corner slow}} {
-  read_views $corner
+proc open_stage {stage {corners slow}} {
+  read_views $corners
   read_db [stage_dir $stage]/$stage.odb
   read_constraints $::core_period
   set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_layer-$::max_layer
@@ -155,51 +179,180 @@ proc place_group_in {name pattern boxes} {
   puts [format "region %s: %d cells in %s" $name $count $shown]
 }
 
+# Where all the pins of a macro line one edge, an M5 track runs through every pin, and
+# wires from many pins meeting on it left the router with markers it never cleared. An
+# obstruction on that layer over the pin column has each pin reached on its own M4 track.
+proc block_pin_column {inst layer reach} {
+  set left ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$left eq "" || [$box xMin] < $left} {
+      set left [$box xMin]
+    }
+    if {$left eq "" || ![info exists right] || [$box xMax] > $right} {
+      set right [$box xMax]
+    }
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer $layer] \
+    [expr {$left - [dbu $reach]}] [$box yMin] [expr {$right + [dbu $reach]}] [$box yMax]
+}
+
+# The pin column obstructions only steer the router. Once it is done they go, since the
+# supply straps that cross them would read as shorts to a later check.
+proc remove_pin_column_blocks {layer} {
+  set block [ord::get_db_block]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $layer} {
+      continue
+    }
+    foreach macro $macros {
+      if {[$box yMin] >= [$macro yMin] && [$box yMax] <= [$macro yMax]
+          && [$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax]} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+        break
+      }
+    }
+  }
+  puts "pin column obstructions removed: $removed"
+}
+
 proc place_block {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
-# pins spread evenly along one edge, in the order given, alternating over the layers
-proc place_pin_row {ports edge from to layers} {
+# Supply wires and vias within reach of the die's edges, as boxes in um by layer. Pins
+# are placed after the grid and kept clear of these: a pin beside a strap's via stack
+# breaks the spacing and end-of-line rules.
+proc supply_near_edges {reach} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
+  set inner [list [expr {[$die xMin] + [dbu $reach]}] [expr {[$die yMin] + [dbu $reach]}] \
+    [expr {[$die xMax] - [dbu $reach]}] [expr {[$die yMax] - [dbu $reach]}]]
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMin] > [lindex $inner 0] && [$box yMin] > [lindex $inner 1]
+            && [$box xMax] < [lindex $inner 2] && [$box yMax] < [lindex $inner 3]} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        foreach layer $layers {
+          dict lappend shapes $layer [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# A pin's box on an edge, at a place along it
+proc edge_pin_box {edge along layer depth} {
+  set die [[ord::get_db_block] getDieArea]
+  set half [expr {[um [[[[ord::get_db] getTech] findLayer $layer] getWidth]] / 2}]
+  switch $edge {
+    north { return [list [expr {$along - $half}] [expr {[um [$die yMax]] - $depth}] [expr {$along + $half}] [um [$die yMax]]] }
+    south { return [list [expr {$along - $half}] [um [$die yMin]] [expr {$along + $half}] [expr {[um [$die yMin]] + $depth}]] }
+    east  { return [list [expr {[um [$die xMax]] - $depth}] [expr {$along - $half}] [um [$die xMax]] [expr {$along + $half}]] }
+    west  { return [list [um [$die xMin]] [expr {$along - $half}] [expr {[um [$die xMin]] + $depth}] [expr {$along + $half}]] }
+  }
+}
+
+# The first place from along onwards, in steps of the layer's pitch, where the pin keeps
+# a margin to every supply shape of its layer
+proc clear_of_supply {edge along layer depth shapes} {
+  set margin 0.05
+  set pitch [um [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
+  if {![dict exists $shapes $layer]} {
+    return $along
+  }
+  for {set step 0} {$step < 40} {incr step} {
+    lassign [edge_pin_box $edge $along $layer $depth] x1 y1 x2 y2
+    set clear 1
+    foreach shape [dict get $shapes $layer] {
+      lassign $shape left bottom right top
+      if {$left < $x2 + $margin && $right > $x1 - $margin && $bottom < $y2 + $margin && $top > $y1 - $margin} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $along
+    }
+    set along [expr {$along + $pitch}]
+  }
+  error "no place clear of the supply for a pin on $layer near $along on the $edge edge"
+}
+
+proc place_edge_pin {port edge along layer depth} {
+  lassign [edge_pin_box $edge $along $layer $depth] x1 y1 x2 y2
+  place_pin -pin_name $port -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+}
+
+# Pins spread evenly along one edge, in the order given, alternating over the layers.
+# A pin moves on past supply shapes, and the pins after it on its layer keep their pitch.
+proc place_pin_row {ports edge from to layers shapes} {
   set count [llength $ports]
   if {$count == 0} {
     return
   }
   set step [expr {($to - $from) / $count}]
   set depth 0.24
+  set last {}
   set index 0
   foreach port $ports {
-    set along [expr {$from + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    switch $edge {
-      north { set location [list $along [expr {[um [$die yMax]] - $depth / 2}]] }
-      south { set location [list $along [expr {[um [$die yMin]] + $depth / 2}]] }
-      east  { set location [list [expr {[um [$die xMax]] - $depth / 2}] $along] }
-      west  { set location [list [expr {[um [$die xMin]] + $depth / 2}] $along] }
+    set along [expr {$from + ($index + 0.5) * $step}]
+    if {[dict exists $last $layer]} {
+      set along [expr {max($along, [dict get $last $layer] + [llength $layers] * $step)}]
     }
-    set thin [um [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
-    set size [expr {$edge in {north south} ? [list $thin $depth] : [list $depth $thin]}]
-    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set along [clear_of_supply $edge $along $layer $depth $shapes]
+    dict set last $layer $along
+    place_edge_pin $port $edge $along $layer $depth
     incr index
   }
 }
 
-# Top ports on the die edge straight over the pins of a block, on the same layer
-proc place_ports_over_pins {inst pairs edge} {
-  set die [[ord::get_db_block] getDieArea]
+# Top ports on the die edge over the pins of a block, on the same layer. A port that
+# meets the top's own supply shapes moves on past them, and so may the ports after it.
+proc place_ports_over_pins {inst pairs edge shapes} {
   set depth 0.24
-  set y [expr {$edge eq "north" ? [um [$die yMax]] - $depth / 2 : [um [$die yMin]] + $depth / 2}]
+  set ports {}
   foreach {port pin} $pairs {
     set iterm [$inst findITerm $pin]
     set box [$iterm getBBox]
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set mpin [lindex [[$iterm getMTerm] getMPins] 0]
-    set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
-    set thin [um [$layer getWidth]]
-    place_pin -pin_name $port -layer [$layer getName] -location [list $x $y] -pin_size [list $thin $depth]
+    set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+    lappend ports [list $port $layer [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  }
+  set last {}
+  foreach entry [lsort -real -index 2 $ports] {
+    lassign $entry port layer along
+    set gap [expr {2 * [um [[[[ord::get_db] getTech] findLayer $layer] getPitch]]}]
+    if {[dict exists $last $layer]} {
+      set along [expr {max($along, [dict get $last $layer] + $gap)}]
+    }
+    set along [clear_of_supply $edge $along $layer $depth $shapes]
+    dict set last $layer $along
+    place_edge_pin $port $edge $along $layer $depth
   }
 }
 
@@ -519,5 +672,329 @@ proc write_level_settings {stage} {
   puts $channel "\{\"level\": \"$::level\", \"signal_layers\": \[\"$::min_layer\", \"$::max_layer\"\],"
   puts $channel " \"floorplan\": $floorplan,"
   puts $channel " \"scan_chains\": \"$dir/scan_chains.txt\", \"scan_length\": $::scan_length\}"
+  close $channel
+}
+
+# Clock tree
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]}]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm isClocked]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# The tree builder puts register files on a macro tree of their own, clocked well ahead
+# of the registers they talk to. Their clock pins come off the clock before the tree is
+# built, or, where a gate clocks nothing but register files, the gate's clock pin does.
+# Returns {instance pin net ...} of what was taken off.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [net_driver $net]
+      if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set only_blocks 1
+        foreach load [clock_pins $net] {
+          if {![[[$load getInst] getMaster] isBlock]} {
+            set only_blocks 0
+          }
+        }
+        if {$only_blocks} {
+          set gate [$driver getInst]
+          set iterm [$gate findITerm CLK]
+          if {[$iterm getNet] eq "NULL"} {
+            continue
+          }
+          move_next_to $gate [clock_pins $net]
+          set net [$iterm getNet]
+        }
+      }
+      lappend detached [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]
+      $iterm disconnect
+    }
+  }
+  puts "clock pins taken off the tree: [expr {[llength $detached] / 3}]"
+  return $detached
+}
+
+# A gate that clocks only register files goes next to their clock pins, so its own wire
+# stays short; legalizing later finds it a site outside the macros' halo.
+proc move_next_to {inst pins} {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $pins]
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of a tree that clock registers, reached from its root through buffers alone, so
+# that no gate's enable comes between
+proc register_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set next [output_net $inst]
+        if {$next ne ""} {
+          lappend nets $next
+        }
+      } elseif {[$iterm isClocked] && [is_register $inst]} {
+        set clocks_registers 1
+      }
+    }
+    if {$clocks_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hangs what detach_macro_clocks took off on the tree one level above the leaf that
+# stands nearest, through a cell of about a leaf buffer's delay: a buffer of the largest
+# size for the register files' clock pins (25 fF each), or the gate itself sized up. They
+# are then clocked with the registers around them.
+proc attach_to_register_tree {detached buffer gate_master} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set count 0
+  foreach {inst_name pin net_name} $detached {
+    if {![dict exists $leaves $net_name]} {
+      set found {}
+      foreach net [register_leaves [$block findNet $net_name]] {
+        lappend found $net {*}[center_of [[net_driver $net] getInst]]
+      }
+      dict set leaves $net_name $found
+    }
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach {net net_x net_y} [dict get $leaves $net_name] {
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best eq "" || $distance < $nearest} {
+        set best $net
+        set nearest $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no register leaf under $net_name for $inst_name/$pin"
+    }
+    set parent [[[net_driver $best] getInst] findITerm A]
+    $iterm connect [$parent getNet]
+    if {[[$inst getMaster] isBlock]} {
+      set pins [get_pins -of_objects [get_cells $inst_name] -filter "name == $pin"]
+      insert_buffer -buffer_cell $buffer -load_pins $pins \
+        -buffer_name clkmacro_$count -net_name clkmacro_$count
+      incr count
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $gate_master]
+    }
+    puts [format "%s/%s above %s, %.1f um from its driver" $inst_name $pin [$best getName] [um $nearest]]
+  }
+}
+
+# A clock net that reaches several registers with no buffer behind its port or gate gets
+# one, since the tree builder leaves small clocks as they are.
+proc buffer_bare_clocks {buffer} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set registers 0
+    foreach iterm [clock_pins $net] {
+      if {[is_register [$iterm getInst]]} {
+        incr registers
+      }
+    }
+    if {$registers < 2} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "" && [is_buffer [$driver getInst]]} {
+      continue
+    }
+    set name [$net getName]
+    insert_buffer -net $name -buffer_cell $buffer -buffer_name clkbare_$count -net_name clkbare_$count
+    puts "clock net $name of $registers registers got a buffer"
+    incr count
+  }
+  return $count
+}
+
+# Reports
+
+# Worst and total slack, setup and hold, at each corner loaded
+proc report_corner_timing {stage {tag ""}} {
+  set dir [stage_dir $stage]
+  set channel [open $dir/timing$tag.txt w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach {side check} {max setup min hold} {
+      set wns [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      set tns [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+      puts [format "%s%s %s %s: WNS %.1f ps TNS %.1f ps" $stage $tag $corner $check $wns $tns]
+      puts $channel [format "%s %s wns_ps %.1f tns_ps %.1f" $corner $check $wns $tns]
+    }
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1 > $dir/setup_$corner$tag.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1 > $dir/hold_$corner$tag.rpt
+  }
+  close $channel
+}
+
+proc report_clock_tree {stage} {
+  set dir [stage_dir $stage]
+  report_clock_skew > $dir/skew.rpt
+  report_clock_skew -hold >> $dir/skew.rpt
+  report_clock_latency > $dir/latency.rpt
+  foreach scene [sta::scenes] {
+    report_clock_latency -scenes [$scene name] >> $dir/latency.rpt
+  }
+}
+
+# What the flow check (scripts/check_flow.py) judges at the end of a level: nets without
+# wire, the router's checker, untimed ends, macros, supplies and the slack of each mode
+proc write_flow_checks {file modes} {
+  set block [ord::get_db_block]
+  set dir [file dirname $file]
+
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+
+  set channel [open $dir/drc.rpt r]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+
+  set unconstrained {}
+  foreach mode $modes {
+    read_constraints $::core_period [dict get [list func $::sdc shift $::shift_sdc] $mode]
+    check_setup -verbose -unconstrained_endpoints > $dir/unconstrained_$mode.rpt
+    set channel [open $dir/unconstrained_$mode.rpt r]
+    set count 0
+    regexp {There (?:is|are) (\d+) unconstrained} [read $channel] -> count
+    close $channel
+    dict set unconstrained $mode $count
+  }
+  read_constraints $::core_period
+
+  set die [$block getDieArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros {}
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend macros "$name is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend macros "$name lies outside the die"
+    }
+    lassign [$inst getOrigin] x y
+    if {$grid > 0 && ($x % $grid || $y % $grid)} {
+      lappend macros "$name is off the manufacturing grid"
+    }
+    foreach other $placed {
+      set them [$other getBBox]
+      if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+        lappend macros "$name overlaps [$other getName]"
+      }
+    }
+    lappend placed $inst
+  }
+
+  set supplies {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $dir/grid_$net.rpt} message]} {
+      lappend supplies "$net: $message"
+    }
+  }
+
+  set slack {}
+  foreach mode $modes {
+    set channel [open $dir/timing_$mode.txt r]
+    foreach line [split [string trim [read $channel]] \n] {
+      lassign $line corner check - wns
+      dict set slack $check/$mode/$corner [expr {$wns / 1000.0}]
+    }
+    close $channel
+  }
+
+  set json [list "\"level\": \"$::level\""]
+  lappend json "\"unrouted\": \[[join [lmap name [lrange $unrouted 0 99] {format {"%s"} [string map {\\ \\\\ \" \\\"} $name]}] {, }]\]"
+  lappend json "\"unrouted_count\": [llength $unrouted]"
+  lappend json "\"router_violations\": $violations"
+  lappend json "\"unconstrained\": \{[join [lmap {mode count} $unconstrained {format {"%s": %d} $mode $count}] {, }]\}"
+  lappend json "\"macros\": \[[join [lmap text $macros {format {"%s" } [string map {\\ \\\\ \" \\\"} $text]}] {, }]\]"
+  lappend json "\"supplies\": \[[join [lmap text [lrange $supplies 0 99] {format {"%s"} [string map {\\ \\\\ \" \\\"} $text]}] {, }]\]"
+  lappend json "\"supply_count\": [llength $supplies]"
+  lappend json "\"slack_ns\": \{[join [lmap {item value} $slack {format {"%s": %.4f} $item $value}] {, }]\}"
+  set channel [open $file w]
+  puts $channel "\{[join $json ",\n "]\}"
   close $channel
 }

@@ -1,11 +1,12 @@
-# hha_partition views for the top, one corner a session so each keeps its own delays
+# hha_partition views for the top from the routed partition, one corner a session so each
+# keeps its own delays
 source flow/hha_partition/setup.tcl
 set corner $::env(FLOW_CORNER)
 set role [dict get {ss slow tt typical ff fast} $corner]
 set dir [stage_dir abstract]
 
 read_views $role
-read_db build/$level/place/place.odb
+read_db build/$level/final/$level.odb
 
 # A driving cell on the clock port would be counted into every arc of the view.
 set channel [open $sdc r]
@@ -18,8 +19,11 @@ foreach line $lines {
   }
 }
 close $channel
+set ::clock_tree_built 1
 read_constraints $core_period $dir/views.sdc
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_clock_latency > $dir/latency_$corner.rpt
+report_check_types -max_slew -violators > $dir/slew_$corner.rpt
 
 write_timing_model -library_name ${level}_$corner $dir/${level}_$corner.lib
 if {$role eq "slow"} {

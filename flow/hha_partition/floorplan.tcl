@@ -51,17 +51,39 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 # north edge, with their M4 pin edge facing the logic: the west column is mirrored.
 # Each sketch row keeps its two banks together in one column. Macros sit on a 2.16 um
 # grid in y, where rows and the M4 tracks at their pins meet, and on sites in x.
-set column_bottom [snap_down [expr {$height - 4 * $bank_height}] 2.16]
+# Banks stand 0.144 um apart, three M4 pitches, so the obstructions of neighbours do not
+# touch and their pins stay on the tracks.
+set bank_gap 0.144
+set column_bottom [snap_down [expr {$height - 4 * $bank_height - 3 * $bank_gap}] 2.16]
 set east_column [snap_down [expr {$width - $bank_width}] 0.054]
 foreach inst [lrange $banks 0 3] slot {3 2 1 0} {
-  place_block $inst 0 [expr {$column_bottom + $slot * $bank_height}] MY
+  place_block $inst 0 [expr {$column_bottom + $slot * ($bank_height + $bank_gap)}] MY
 }
 foreach inst [lrange $banks 4 7] slot {3 2 1 0} {
-  place_block $inst $east_column [expr {$column_bottom + $slot * $bank_height}] R0
+  place_block $inst $east_column [expr {$column_bottom + $slot * ($bank_height + $bank_gap)}] R0
 }
 
-# Pins. Tuple and scan face the die edge (north); the merge interface and the clock
-# face the row channel (south), in the middle, between the payload memories.
+# Payload memories back to back in the middle, just above the strip of rows that holds
+# the merge pins' registers, each with its pins facing its own update logic. A gap of two
+# sites keeps their obstructions on M1 to M3 apart by more than the spacing rule.
+set middle [expr {$width / 2}]
+set payload_gap 0.108
+set payload_west [snap_down [expr {$middle - $payload_width - $payload_gap / 2}] 0.054]
+place_block [lindex $payloads 0] $payload_west $strip R0
+place_block [lindex $payloads 1] [snap [expr {$payload_west + $payload_width + $payload_gap}] 0.054] $strip MY
+
+# taps, every 25 um, and on short rows beside macros
+insert_taps $tap_master $halo $halo 25
+
+source flow/hha_partition/pdn.tcl
+
+foreach inst [concat $banks $payloads] {
+  block_pin_column $inst M5 0.06
+}
+
+# Pins, after the grid so they keep clear of its straps. Tuple and scan face the die edge
+# (north); the merge interface and the clock face the row channel (south), in the middle,
+# between the payload memories.
 set north_pins [port_names {tuple_tdata* tuple_tvalid tuple_tlast tuple_tready scan_en test_mode}]
 set scan_west {}
 set scan_east {}
@@ -74,27 +96,18 @@ set outputs [port_names {status_* walk_rvalid walk_entry_valid walk_key* probe_r
 set south_pins [concat $inputs $outputs]
 set south_pins [linsert $south_pins [expr {[llength $south_pins] / 2}] clk]
 
+set supply [supply_near_edges 1.0]
 set pin_step 0.096
 set inner_west [expr {$bank_width + $halo}]
 set inner_east [expr {$width - $bank_width - $halo}]
-set middle [expr {$width / 2}]
 set south_span [expr {[llength $south_pins] * $pin_step}]
-place_pin_row $south_pins south [expr {$middle - $south_span / 2}] [expr {$middle + $south_span / 2}] $pin_layers_vertical
+place_pin_row $south_pins south [expr {$middle - $south_span / 2}] [expr {$middle + $south_span / 2}] \
+  $pin_layers_vertical $supply
 set tuple_span [expr {0.6 * ($inner_east - $inner_west)}]
-place_pin_row $north_pins north [expr {$middle - $tuple_span / 2}] [expr {$middle + $tuple_span / 2}] $pin_layers_vertical
-place_pin_row $scan_west north $inner_west [expr {$middle - $tuple_span / 2 - 1}] $pin_layers_vertical
-place_pin_row $scan_east north [expr {$middle + $tuple_span / 2 + 1}] $inner_east $pin_layers_vertical
-
-# Payload memories back to back in the middle, just above the strip of rows that holds
-# the merge pins' registers, each with its pins facing its own update logic
-set payload_west [snap_down [expr {$middle - $payload_width}] 0.054]
-place_block [lindex $payloads 0] $payload_west $strip R0
-place_block [lindex $payloads 1] [snap [expr {$payload_west + $payload_width}] 0.054] $strip MY
-
-# taps, every 25 um, and on short rows beside macros
-insert_taps $tap_master $halo $halo 25
-
-source flow/hha_partition/pdn.tcl
+place_pin_row $north_pins north [expr {$middle - $tuple_span / 2}] [expr {$middle + $tuple_span / 2}] \
+  $pin_layers_vertical $supply
+place_pin_row $scan_west north $inner_west [expr {$middle - $tuple_span / 2 - 1}] $pin_layers_vertical $supply
+place_pin_row $scan_east north [expr {$middle + $tuple_span / 2 + 1}] $inner_east $pin_layers_vertical $supply
 
 # Utilization as the rows stand
 set rows [row_area]

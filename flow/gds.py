@@ -1,0 +1,64 @@
+# GDS of a routed level: the DEF streamed with the platform's layer map, the cells' own
+# layouts merged in, pins drawn as metal too
+import re
+
+import pya
+
+LEF_FILES = lef_files.split()  # noqa: F821 (klayout -rd)
+GDS_FILES = gds_files.split()  # noqa: F821
+TOP = top  # noqa: F821
+ALLOW_EMPTY = re.compile(allow_empty) if allow_empty else None  # noqa: F821
+PIN, DRAWN = 251, 0
+
+# The technology file names its LEF relative to the DEF's folder, so the LEFs are given
+# here in full; a missing one costs the vias with only a warning.
+technology = pya.Technology()
+technology.load(tech_file)  # noqa: F821
+options = technology.load_layout_options
+options.lefdef_config.lef_files = LEF_FILES
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)  # noqa: F821
+top_index = layout.cell(TOP).cell_index()
+
+# Cells come from their own layouts, not from the LEF's shapes
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+# A cell that an earlier file gave its layout keeps it: the partition's GDS holds the
+# kit's cells too.
+reading = pya.LoadLayoutOptions()
+reading.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for path in GDS_FILES:
+    layout.read(path, reading)
+
+out = pya.Layout()
+out.dbu = layout.dbu
+out.create_cell(TOP).copy_tree(layout.cell(TOP))
+
+errors = 0
+for cell in out.each_cell():
+    if cell.is_empty():
+        if ALLOW_EMPTY and ALLOW_EMPTY.match(cell.name):
+            print(f"empty cell allowed: {cell.name}")
+        else:
+            print(f"error: cell {cell.name} has no layout")
+            errors += 1
+    if cell.name != TOP and cell.parent_cells() == 0:
+        print(f"error: orphan cell {cell.name}")
+        errors += 1
+
+# The DEF reader puts port pins on the pin datatype alone. A parent's wire that ends on
+# such a pin would meet no metal, so pins are copied to the drawn layer of their metal.
+top_cell = out.cell(TOP)
+for info in list(out.layer_infos()):
+    if info.datatype == PIN:
+        source = out.layer(info)
+        target = out.layer(info.layer, DRAWN)
+        top_cell.shapes(target).insert(top_cell.shapes(source))
+
+out.write(out_file)  # noqa: F821
+print(f"wrote {out_file} with {sum(1 for _ in out.each_cell())} cells")  # noqa: F821
+if errors:
+    raise SystemExit(1)
