@@ -1,12 +1,14 @@
 # Checks that continuous integration runs on every landing
 
+include checks.mk
+
 SIGNOFF := signoff
 SIGNOFF_CORES := 4
 CI_OUT := $(BUILD)/ci
 LEVELS := hha_partition hha_top
 CI_STEPS := ci-model ci-function ci-flow ci-early ci-own
 
-.PHONY: ci $(CI_STEPS) ci-function-hha_partition ci-function-hha_top
+.PHONY: ci $(CI_STEPS) $(foreach level,$(LEVELS),ci-function-$(level))
 
 # Every step runs even after one fails, and the last line counts them
 ci:
@@ -25,8 +27,11 @@ ci-model:
 # function checks at each level, each run in its own folder
 CI_FUNCTION := lock,design,bench,mutants
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
-ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION) --out $(CI_OUT)/$*-function
+define function_rule
+ci-function-$(1):
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION) --out $(CI_OUT)/$(1)-function
+endef
+$(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
 
 # constraints and taps on each level's placed design
 ci-early:

@@ -64,18 +64,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
       "+test=workload +cases=workload",
-      "+test=cases +cases=hazards",
-      "+test=cases +cases=skewed,tlast_first,tlast_last",
-      "+test=cases +cases=tlast_disabled,tlast_none,tag_end +stall=30 +seed=3",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=both_reset",
-      "+test=sweep"
-    ]
+      "+test=cases +cases=hazards,skewed,tag_end,tlast_disabled,tlast_first,tlast_last,tlast_none",
+      "+test=cases +cases=hazards,tlast_first,tlast_last,tlast_disabled,tag_end +stall=50 +seed=1",
+      "+test=cases +cases=tlast_none,skewed,workload +stall=80 +seed=2",
+      "+test=registers +cases=workload",
+      "+test=core_reset +cases=workload",
+      "+test=apb_reset +cases=workload",
+      "+test=both_reset +cases=workload",
+      "+test=sweep_core",
+      "+test=sweep_apb"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/hha_model.py",

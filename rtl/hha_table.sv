@@ -513,15 +513,9 @@ module hha_table #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (!$onehot0(match)) begin
-        $error("key matches more than one entry");
-      end
-      if (admit && !$onehot(key_load)) begin
-        $error("admission does not load exactly one entry");
-      end
-      if (d_valid && d_victim_found && |(d_victim & ((w_update ? w_entry : '0) | (p_update ? p_entry : '0)))) begin
-        $error("victim has an update in flight");
-      end
+      assert ($onehot0(match)) else $error("key matches more than one entry");
+      assert (!admit || $onehot(key_load)) else $error("admission does not load exactly one entry");
+      assert (!(d_valid && d_victim_found && |(d_victim & ((w_update ? w_entry : '0) | (p_update ? p_entry : '0))))) else $error("victim has an update in flight");
     end
   end
 

@@ -104,9 +104,7 @@ module hha_victim #(
   // assertions
   always_ff @(posedge clk) begin
     for (int b = 0; b < 64; b++) begin
-      if (rst_n && !clear && leave[b] && !arrive[b] && occupancy[b] == '0) begin
-        $error("occupancy of bucket %0d below zero", b);
-      end
+      assert (!(rst_n && !clear && leave[b] && !arrive[b] && occupancy[b] == '0)) else $error("occupancy of bucket %0d below zero", b);
     end
   end
 
@@ -294,9 +292,7 @@ module hha_victim #(
 
   // assertions
   always_ff @(posedge clk) begin
-    if (rst_n && victim_found && (victim & entry_busy) != '0) begin
-      $error("victim has an update in flight");
-    end
+    assert (!(rst_n && victim_found && (victim & entry_busy) != '0)) else $error("victim has an update in flight");
   end
 
 endmodule

@@ -9,5 +9,5 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 003,860c51d,hha_partition,placement,800,-37.2,-3473.5,,,,36493,13479,same layout timed at the B0 period
 003,860c51d,hha_top,placement,833.333,-11.7,-11.7,,,,30004,166845,south strip and two-period bound on rst_n
 003,860c51d,hha_top,placement,800,-28.4,-28.4,,,,30004,166845,same layout timed at the B0 period
-004,860c51d+sdc,hha_partition,placement,833.333,0.8,0.0,,,,36493,13479,rst_n budget 40% (the top's register beside the partition)
-004,860c51d+sdc,hha_partition,placement,800,-32.6,-464.4,,,,36493,13479,same layout timed at the B0 period
+004,0518b8b,hha_partition,placement,833.333,0.8,0.0,,,,36493,13479,rst_n budget 40% (the top's register beside the partition)
+004,0518b8b,hha_partition,placement,800,-32.6,-464.4,,,,36493,13479,same layout timed at the B0 period
