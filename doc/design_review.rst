@@ -24,9 +24,9 @@ covers the case.
      - The admit signal drives the clock-gate enables of the CAM entries
        directly, and the key loads at the end of D.  M picks the victim from
        registered state, so D only corrects from the tuple one ahead.
-     - Hazards run (A, X, A, then X, Y, X, Y, then an eviction followed by
-       the evicted key, at gaps of 0 to 3 cycles with K = 16).  Assertion
-       that a match is at most one-hot.
+     - Bench cases runs, hazards case (A, X, A, then X, Y, X, Y, then an
+       eviction followed by the evicted key, at gaps of 0 to 3 cycles).
+       Assertion that a match is at most one-hot.
    * - While the table filled, every entry of the lowest occupied bucket had
        an update in flight, so an admission found no victim and the tuple was
        lost from both the table and the minimum.
@@ -34,7 +34,7 @@ covers the case.
      - The victim comes from the lowest bucket that holds an eligible entry.
        With none, the tuple is not admitted and its estimate goes into the
        partition minimum.
-     - Hazards run (K + 2 new keys back to back from an empty table, with and
+     - Bench cases runs, hazards case (K + 2 new keys back to back from an empty table, with and
        without an early key repeated).  Assertion that an admission sets
        exactly one entry enable.
    * - The partition minimum took the estimate of every tuple that was not
@@ -44,14 +44,14 @@ covers the case.
      - serious
      - Only misses that are not admitted, and the counts of evicted entries,
        raise the minimum.
-     - Heavy-key run (one heavy key on channel 0 and 448 light keys on the
+     - Bench cases runs, skewed case (one heavy key on channel 0 and 448 light keys on the
        others, expecting one record).
    * - A sketch bank clocked only when read lost the write to its other bank
        in the same cycle.  Keys A, A, B, B placed in the two banks of one row
        counted 1, 2, 1, 2.
      - serious
      - Each bank's clock gate is enabled by a read or a write of that bank.
-     - Hazards run (A, A, B, B with keys chosen through the hash model).
+     - Bench cases runs, hazards case (A, A, B, B with keys chosen through the hash model).
        Wrapper assertion that every read or write comes with a clock pulse.
    * - ``result_tlast`` could not be placed when the walk ended on
        duplicates, on records under the threshold or on a disabled channel,
@@ -60,7 +60,7 @@ covers the case.
      - The newest passing record waits in a holding register and leaves
        with ``tlast`` low when the next one passes, or high when the walk has
        retired.  It counts in the FIFO room rule.
-     - Merge run (only the first record passing, the last walked entry
+     - Bench cases runs with ``result_tready`` high and random, tlast cases (only the first record passing, the last walked entry
        passing, channel 7 disabled, last entries duplicates, each with
        ``result_tready`` high and random).  Exactly one ``tlast`` per query
        that reports anything.
@@ -73,7 +73,7 @@ covers the case.
        and receivers realign their toggles without acting while the peer is
        in reset.  An APB reset alone keeps the query and the core's
        configuration, and a core reset alone reloads the configuration once.
-     - Resets run (each reset alone in mid-query after an odd and an even
+     - Bench core_reset, apb_reset, both_reset, sweep_core and sweep_apb runs (each reset alone in mid-query after an odd and an even
        number of writes, and released in every cycle of a transfer).
    * - The 3% limit of the ECO was applied to each round.  Two rounds of 2.4%
        and 1.9% passed one by one and left B0 4.3% away from A0.
@@ -81,7 +81,8 @@ covers the case.
      - The instances touched in all B0 rounds together stay within 3% of each
        level, counted against A0.
      - Count of touched instances in every B0 round, cumulative against A0,
-       failing above 3% at each level.
+       failing above 3% at each level.  Not built yet, since the B0 ECO has
+       not started.
    * - East-west top nets can use only the row channel, since M7 runs
        north-south over the partitions.  The far partitions' interfaces with
        the result and APB buses needed up to 853 nets at one cut against
@@ -91,8 +92,9 @@ covers the case.
        the row channel and the pair sums chain to the centre with the hit
        bits.  The result FIFO is in the centre column and the result and APB
        buses use a north channel.  Every cut stays under 75% of its tracks.
-     - Global route of the floorplanned top with partition abstracts,
-       without overflow.  Floorplan check of nets against tracks at each cut.
+     - Floorplan check of nets against tracks at each cut (run 003: 60% at
+       the fullest cut).  Global route of the top on the routed partition's
+       abstract has not run yet.
    * - A result FIFO of 15 records or more (about 2,900 flops) did not fit at
        the east end of the row channel, and channel rows under 14 um get no
        tap cells from the flow.
@@ -106,15 +108,15 @@ covers the case.
      - serious
      - The victim is picked in M from registered state.  D only corrects,
        decides and drives the entry clock-gate enables (about 500 ps).
-     - Placed timing of the partition at SS, from the match register to the
-       clock-gate enables, at 0.833 and 0.8 ns.
+     - Placed timing of the partition at SS at 0.833 and 0.8 ns (runs 003
+       and 004), where the clock-gate enables are no longer among the worst
+       paths.
    * - With the lower edge of the bucket as the table minimum, an estimate of
        800 evicted entries counted up to 1023, and evicted keys churned back
        in.
      - minor
      - The admission test uses the upper edge of the lowest eligible bucket.
-     - Hazards run (directed case).  Workload run reporting admissions and
-       evictions.
+     - Bench cases runs, hazards case (directed case).
    * - Four stacked 128x64 banks take 134.4 um of a 140 um partition, which
        left no room for halos.
      - minor
@@ -134,14 +136,14 @@ covers the case.
      - serious
      - A receiver acts on a toggle only after it has held for three cycles
        with the peer out of reset throughout, and realigns otherwise.
-     - Resets run (APB reset released in every cycle of a command transfer).
+     - Bench sweep_apb run (APB reset released in every cycle of a transfer, and asserted inside the write).
    * - OPEN could overtake the configuration writes just before it and start
        the query with the old configuration.
      - serious
      - Every configuration write and command waits for the core's acknowledge
        with ``pready`` low, so accesses take effect in the order they
        complete.
-     - APB run (configuration writes immediately followed by OPEN).
+     - Bench registers run (configuration writes back to back, then OPEN).
    * - Disabling a channel during a query stopped its partition's clock with
        tuples still in the pipeline.
      - serious
@@ -153,4 +155,4 @@ covers the case.
      - serious
      - A beat with the end marker (``tdata[127]``) carries no tuple, and with
        ``tlast`` it ends the channel's part.
-     - Query control run (a channel sending only the end marker).
+     - Bench cases runs, tag_end case (a channel sending only the end marker).
