@@ -34,12 +34,13 @@ set_input_delay {*}$outside -min 0 $tuple_inputs
 set_output_delay {*}$outside -max [expr {0.45 * $core_period}] [get_ports tuple_tready]
 set_output_delay {*}$outside -min 0 [get_ports tuple_tready]
 
-# Reset: the top drives it from a register stage placed beside each partition
-set_input_delay {*}$outside -max [expr {0.40 * $core_period}] [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# Reset and controls: the top drives them from a register stage placed beside each partition
+set local_inputs [get_ports {rst_n ctrl_*}]
+set_input_delay {*}$outside -max [expr {0.40 * $core_period}] $local_inputs
+set_input_delay {*}$outside -min 0 $local_inputs
 
-# Control, walk and probe: registered in the top, which needs most of the cycle to cross the die
-set top_inputs [get_ports {ctrl_* walk_valid walk_index* probe_valid probe_key*}]
+# Walk and probe: registered in the centre of the top, which needs most of the cycle to cross the die
+set top_inputs [get_ports {walk_valid walk_index* probe_valid probe_key*}]
 set_input_delay {*}$outside -max [expr {0.60 * $core_period}] $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 

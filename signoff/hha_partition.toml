@@ -23,12 +23,12 @@ input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
 [[timing.port]]
-name = ["rst_n"]
+name = ["rst_n", "ctrl_*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 
 [[timing.port]]
-name = ["ctrl_*", "walk_*", "probe_*", "status_*"]
+name = ["walk_*", "probe_*", "status_*"]
 modes = ["func"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
