@@ -6,9 +6,10 @@ EQUIV_DIR := $(BUILD)/equiv
 EQUIV_JOB := $(PYTHON) tools/equiv/job.py
 EQUIV_SYNTH_SCRIPT := $(SYNTH_SCRIPT)
 
-# The partition proves in about 10 s and the top in under a minute, so the budget only
-# stops a run that has lost its way. The timeout covers the certificate check after it.
-EQUIV_WALL := 1200
+# Both levels prove in about 10 s, so the budget only stops a run that has lost its way.
+# A faulty netlist can take minutes to end, as no answer. The timeout covers the
+# certificate check after the budget.
+EQUIV_WALL := 900
 EQUIV_MEMORY := 16
 EQUIV_TIMEOUT := $(shell echo $$(( $(EQUIV_WALL) + 300 )))
 

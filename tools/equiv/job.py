@@ -64,7 +64,7 @@ def write(args):
 
     flow_synthesis = os.path.join(args.build, args.level, "synth", args.level + ".v")
     own_synthesis = os.path.join(args.dir, "synth", args.level + ".v")
-    if os.path.isfile(flow_synthesis) and os.path.isfile(own_synthesis):
+    if not args.netlist and os.path.isfile(flow_synthesis) and os.path.isfile(own_synthesis):
         with open(flow_synthesis, "rb") as flow, open(own_synthesis, "rb") as own:
             same = flow.read() == own.read()
         if not same:
