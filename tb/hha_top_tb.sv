@@ -195,6 +195,14 @@ module hha_top_tb;
     end
   end
 
+  // First pclk edge that samples irq high, while watched
+  bit  irq_watch = 1'b0;
+  real irq_rise = -1.0;
+
+  always @(posedge pclk) begin
+    if (irq_watch && irq_sampled && irq_rise < 0.0) irq_rise = last_pclk_edge;
+  end
+
   // Case files
   logic [31:0]  config_words [5];
   logic [167:0] beat_words [BEAT_LIMIT];
@@ -262,6 +270,10 @@ module hha_top_tb;
   longint      first_transfer;
   longint      last_transfer;
   longint      transfer_total;
+
+  // A beat that a scan engine keeps offering from one query to the next
+  logic [7:0]        beat_held = '0;
+  logic [7:0][128:0] held_beat;
 
   int unsigned     true_count [longint unsigned];
   longint unsigned true_sum [longint unsigned];
@@ -335,6 +347,13 @@ module hha_top_tb;
       tuple_tvalid = '0;
       tuple_tlast = '0;
     end
+    for (int n = 0; n < 8; n++) begin
+      if (beat_held[n]) begin
+        tuple_tvalid[n] = 1'b1;
+        tuple_tdata[n] = held_beat[n][127:0];
+        tuple_tlast[n] = held_beat[n][128];
+      end
+    end
 
     if (stall_percent == 0) result_ready_drive = 1'b1;
     else result_ready_drive = ($urandom % 100) >= stall_percent;
@@ -368,6 +387,19 @@ module hha_top_tb;
     end else begin
       tag_error_seen[n] = 1'b1;
     end
+  endtask
+
+  // The held beat must be the first beat of the channel's case in the new query
+  task automatic accept_held_beat(input int n);
+    beat_held[n] = 1'b0;
+    if (!query_armed || !query_started)
+      fail($sformatf("channel %0d took its held beat outside a query", n));
+    else if (query_cycle != 0)
+      fail($sformatf("channel %0d took its held beat in cycle %0d of the query", n, query_cycle));
+    else if (beat_queue[n].size() == 0 || beat_words[beat_queue[n][0]][128:0] != held_beat[n])
+      fail($sformatf("channel %0d held a beat that its case does not start with", n));
+    else
+      accept_beat(n);
   endtask
 
   task automatic accept_record();
@@ -441,7 +473,8 @@ module hha_top_tb;
     if (!core_reset_sampled) begin
       for (int n = 0; n < 8; n++) begin
         if (tuple_tvalid[n] && tready_sampled[n]) begin
-          if (query_armed) accept_beat(n);
+          if (beat_held[n]) accept_held_beat(n);
+          else if (query_armed) accept_beat(n);
           else fail($sformatf("channel %0d took a beat outside a query", n));
         end
       end
@@ -1374,6 +1407,266 @@ module hha_top_tb;
     $display("APB reset released in %0d steps, done at %0.1f us", last - first + 1, $realtime / 1000.0);
   endtask
 
+  // A beat offered with tlast as software ends the query stays with the scan
+  // engine. The next query, under another tag, must take it first and drop it.
+  task automatic test_held_beat();
+    logic [30:0] old_tag;
+    int          first;
+    int          cycles;
+
+    load_case("leftover");
+    first = 0;
+    while (first < beat_total && beat_channel(first) != 3) first++;
+    if (first == beat_total || beat_cycle(first) != 0 || !beat_words[first][128]
+        || beat_words[first][126:96] == case_tag)
+      fail("case leftover does not start with a foreign beat with tlast on channel 3");
+    held_beat[3] = beat_words[first][128:0];
+    old_tag = beat_words[first][126:96];
+
+    // The query that software ends: channels 0 to 2 close, channel 3 stays silent
+    configure(8'h0F, 32'h0, 32'h3, old_tag);
+    build_probe_query(old_tag);
+    open_query(8'h0F, old_tag, 1'b0);
+    cycles = 0;
+    while (last_seen != 8'h07 && cycles < 400) begin
+      @(posedge clk);
+      cycles++;
+    end
+    // The beat is offered from the first cycle in which END has closed channel 3
+    end_requested = 1'b1;
+    fork
+      write_ok(CONTROL, COMMAND_END);
+      begin
+        @(posedge clk);
+        while (tready_sampled[3]) @(posedge clk);
+        beat_held[3] = 1'b1;
+      end
+    join
+    wait_query_done(NO_FORCE_END);
+    check_probe_record(old_tag);
+    check_query_end(1'b1);
+    if (!beat_held[3]) fail("the held beat was taken by the ended query");
+
+    // The next query
+    load_case("leftover");
+    configure(case_enable, case_admit, case_output, case_tag);
+    open_query(case_enable, case_tag, 1'b1);
+    wait_query_done(case_force_end);
+    if (beat_held[3]) fail("the held beat was never taken");
+    beat_held[3] = 1'b0;
+    if (!tag_error_seen[3]) fail("the held beat was not counted as a tag error");
+    check_query_end(1'b1);
+  endtask
+
+  // Configuration written while a query runs belongs to the next query.
+  // The workload gets the enable, thresholds and tag of tlast_disabled in
+  // OPEN, with an output threshold of 0 that the merge then overwrites.
+  task automatic test_configuration_in_query();
+    logic [7:0]  next_enable;
+    logic [31:0] next_admit;
+    logic [31:0] next_output;
+    logic [30:0] next_tag;
+    int          cycles;
+
+    load_case("tlast_disabled");
+    next_enable = case_enable;
+    next_admit = case_admit;
+    next_output = case_output;
+    next_tag = case_tag;
+
+    load_case("workload");
+    configure(case_enable, case_admit, case_output, case_tag);
+    open_query(case_enable, case_tag, 1'b1);
+    wait_open_cycle(1);
+    write_ok(CHANNEL_ENABLE, 32'(next_enable));
+    write_ok(ADMIT_THRESHOLD, next_admit);
+    write_ok(OUTPUT_THRESHOLD, 32'h0);
+    write_ok(QUERY_TAG, 32'(next_tag));
+    if (!open_running) fail("workload ended before the configuration writes");
+
+    cycles = 0;
+    while (record_index == 0 && cycles < 1000) begin
+      @(posedge pclk);
+      cycles++;
+    end
+    write_ok(OUTPUT_THRESHOLD, next_output);
+    @(posedge pclk);
+    if (irq_sampled) fail("query done before the output threshold write in MERGE completed");
+    wait_query_done(case_force_end);
+    check_query_end(1'b1);
+
+    // No write between the queries
+    load_case("tlast_disabled");
+    open_query(case_enable, case_tag, 1'b1);
+    wait_query_done(case_force_end);
+    check_query_end(1'b1);
+  endtask
+
+  // Channel 1 closes with an end beat and channel 0 sends key A three times,
+  // then a last A whose cycle the END sweep sets. A is admitted at its first
+  // beat, so its record is exact with or without the last beat.
+  task automatic build_end_race_query(input logic [30:0] tag);
+    probe_key = {$urandom, $urandom};
+    beat_words[0] = {32'd0, 4'd0, 3'd0, 1'b0, 1'b0, tag, 32'd1, probe_key};
+    beat_words[1] = {32'd0, 4'd1, 3'd0, 1'b1, 1'b1, tag, 32'd0, 64'd0};
+    beat_words[2] = {32'd1, 4'd0, 3'd0, 1'b0, 1'b0, tag, 32'd1, probe_key};
+    beat_words[3] = {32'd2, 4'd0, 3'd0, 1'b0, 1'b0, tag, 32'd1, probe_key};
+    beat_words[4] = {32'hFFFF_FFFF, 4'd0, 3'd0, 1'b1, 1'b0, tag, 32'd1, probe_key};
+    beat_words[5] = BEAT_END;
+    beat_total = 5;
+    record_total = 1;
+  endtask
+
+  // One step: END written, and the last beat offered a given number of core
+  // cycles after the write's setup phase starts (never if negative). Returns
+  // the cycle in which tready of channel 0 was first seen low.
+  task automatic run_end_race(input logic [30:0] tag, input int offset, output int closed, output bit refused,
+                              output bit taken);
+    int          cycles;
+    int unsigned count;
+
+    write_ok(QUERY_TAG, 32'(tag));
+    read_expect(IRQ_STATUS, 32'h0);
+    build_end_race_query(tag);
+    open_query(8'h03, tag, 1'b0);
+    cycles = 0;
+    while (!(beats_seen[0] == 3 && last_seen[1]) && cycles < 400) begin
+      @(posedge clk);
+      cycles++;
+    end
+    @(posedge pclk);
+    #(1.0);
+    end_requested = 1'b1;
+    closed = -1;
+    fork
+      apb_write(CONTROL, COMMAND_END);
+      begin
+        @(negedge pclk);
+        cycles = 0;
+        while (closed < 0 || cycles <= offset) begin
+          @(posedge clk);
+          if (closed < 0 && !tready_sampled[0]) closed = cycles;
+          cycles++;
+          if (cycles == offset) begin
+            #(0.1);
+            beat_words[4][167:136] = 32'(query_cycle);
+          end
+        end
+      end
+    join
+    refused = apb_error;
+    if (apb_abandoned) fail("END abandoned");
+    wait_query_done(NO_FORCE_END);
+
+    // The query ends once, with or without the last beat
+    taken = last_seen[0];
+    count = taken ? 4 : 3;
+    if (refused && !taken) fail($sformatf("END at offset %0d refused while channel 0 was open", offset));
+    if (record_index != 1 || last_flags != 1)
+      fail($sformatf("END at offset %0d: %0d records, %0d with tlast", offset, record_index, last_flags));
+    else if (last_record != {64'(count), 32'd0, 32'(count), probe_key})
+      fail($sformatf("END at offset %0d: record %h, expected count %0d", offset, last_record, count));
+    read_expect(TUPLE_COUNT, 32'(count));
+    read_expect(RECORD_COUNT, 32'h1);
+    check_query_end(1'b0, 1'b0);
+  endtask
+
+  task automatic test_end_race();
+    int closed;
+    int closed_first;
+    int outcomes [3];
+    bit refused;
+    bit taken;
+
+    configure(8'h03, 32'h0, 32'h3, 31'h300);
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+
+    // Where END closes the channel with no last beat, then a sweep across it
+    run_end_race(31'h300, -1, closed_first, refused, taken);
+    if (refused || taken) fail("END without a last beat failed");
+    outcomes = '{default: 0};
+    for (int offset = closed_first - 10; offset <= closed_first; offset++) begin
+      run_end_race(31'h301 + 31'(offset - closed_first + 10), offset, closed, refused, taken);
+      if (refused) outcomes[0]++;
+      else if (taken) outcomes[1]++;
+      else outcomes[2]++;
+    end
+    $display("END sweep around cycle %0d: %0d refused, %0d accepted with the last beat, %0d without",
+             closed_first, outcomes[0], outcomes[1], outcomes[2]);
+    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
+      fail("END sweep missed the cycle where END and the last beat meet");
+  endtask
+
+  // A write of 1 to IRQ_STATUS.done at the pclk edges around the done event.
+  // A clear that lands on the setting edge must lose, so done never stays
+  // low unless irq was seen high before the write completed.
+  task automatic test_done_clear_race();
+    real opened;
+    real cleared;
+    int  rise;
+    int  target;
+    int  meet;
+
+    write_ok(IRQ_ENABLE, 32'h1);
+    irq_enabled = 1;
+    configure(8'h07, 32'h0, 32'h3, 31'h400);
+    build_probe_query(31'h400);
+    open_query(8'h07, 31'h400, 1'b0);
+    opened = apb_done_edge;
+    irq_rise = -1.0;
+    irq_watch = 1'b1;
+    wait_query_done(NO_FORCE_END);
+    #(1.0);
+    rise = int'((irq_rise - opened) / PCLK_PERIOD);
+    check_probe_record(31'h400);
+    check_query_end(1'b1, 1'b0);
+
+    meet = 0;
+    for (int step = -2; step <= 2; step++) begin
+      write_ok(QUERY_TAG, 32'h401 + 32'(step + 2));
+      build_probe_query(31'h401 + 31'(step + 2));
+      open_query(8'h07, 31'h401 + 31'(step + 2), 1'b0);
+      opened = apb_done_edge;
+      irq_rise = -1.0;
+
+      // The write completes at the edge that would first sample irq high, plus the step
+      target = rise - 1 + step;
+      while (last_pclk_edge + 1.0 < opened + (target - 2) * PCLK_PERIOD) @(posedge pclk);
+      write_ok(IRQ_STATUS, 32'h1);
+      expect_no_wait(IRQ_STATUS);
+      cleared = apb_done_edge;
+      while (last_pclk_edge < opened + (rise + 8) * PCLK_PERIOD) @(posedge pclk);
+      #(1.0);
+      wait_core_idle();
+      check_probe_record(31'h401 + 31'(step + 2));
+      apb_read(IRQ_STATUS);
+      $display("step %0d: write at %0.1f, irq at %0.1f, done %0d", step, (cleared - opened) / PCLK_PERIOD, (irq_rise - opened) / PCLK_PERIOD, apb_data[0]);
+      if (irq_rise < 0.0 && apb_data[0] == 1'b0) begin
+        fail($sformatf("done lost to a clear at step %0d", step));
+      end else if (irq_rise >= 0.0 && irq_rise < cleared + 1.0) begin
+        if (apb_data[0] != 1'b0) fail($sformatf("done not cleared by a write after it was set, step %0d", step));
+      end else begin
+        if (apb_data[0] != 1'b1) fail($sformatf("done cleared by a write before it was set, step %0d", step));
+        if (irq_rise < cleared + PCLK_PERIOD + 1.0) meet++;
+      end
+      disarm_query();
+      write_ok(IRQ_STATUS, 32'h1);
+      read_expect(IRQ_STATUS, 32'h0);
+    end
+    irq_watch = 1'b0;
+    $display("done and its clear met on one edge in %0d of 5 steps", meet);
+    if (meet == 0) fail("the IRQ_STATUS sweep never met the done event");
+  endtask
+
+  // Query control around the edges of a query
+  task automatic test_control();
+    test_held_beat();
+    test_configuration_in_query();
+    test_end_race();
+    test_done_clear_race();
+  endtask
+
   initial begin
     string names [$];
     real   watchdog_us;
@@ -1392,6 +1685,7 @@ module hha_top_tb;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 40.0 + 30.0 * names.size();
     if (test_name == "sweep_core") watchdog_us = watchdog_us + 160.0;
     if (test_name == "sweep_apb") watchdog_us = watchdog_us + 60.0;
+    if (test_name == "control") watchdog_us = watchdog_us + 80.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1410,6 +1704,7 @@ module hha_top_tb;
       "both_reset": test_both_resets(names);
       "sweep_core": test_sweep_core_reset();
       "sweep_apb":  test_sweep_apb_reset();
+      "control":    test_control();
       default:      fail({"unknown test ", test_name});
     endcase
 

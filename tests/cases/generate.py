@@ -390,7 +390,24 @@ def tag_end():
     return case
 
 
-CASES = [workload, hazards, skewed, tlast_first, tlast_last, tlast_disabled, tlast_none, tag_end]
+# A beat held over from the previous query
+
+def leftover():
+    builder = CaseBuilder(seed=909, query_tag=0x0000_6F09)
+
+    # Channel 3 opens with the last beat of a query that software ended.
+    builder.foreign_beat(3, builder.new_key(), tlast=True)
+    light_traffic(builder, range(4))
+
+    case = builder.finish("leftover", "a held beat of the previous query first on channel 3",
+                          channel_enable=0x0F, output_threshold=2)
+    assert case.result.tuple_counts[3] == 1 + sum(b.channel == 3 for b in builder.beats[1:])
+    assert len(case.result.records) >= 8
+    assert min(b.cycle for b in builder.beats[1:] if b.channel == 3) > 0
+    return case
+
+
+CASES = [workload, hazards, skewed, tlast_first, tlast_last, tlast_disabled, tlast_none, tag_end, leftover]
 
 
 def main():
