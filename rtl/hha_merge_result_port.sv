@@ -106,8 +106,18 @@ module hha_merge_result_port #(
   end
 
   // assertions
+  // The checks wait for a reset to have been seen, since a random start leaves the
+  // registers here inconsistent until the reset stages reach them.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(skid_push && !skid_pop && (skid_count == COUNT_BITS'(SKID)))) else $error("result skid overflow");
     end
   end

@@ -88,8 +88,18 @@ module hha_result_fifo #(
   end
 
   // assertions
+  // The checks wait for a reset to have been seen, since a random start leaves the
+  // registers here inconsistent until the reset stages reach them.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(push && full && !pop)) else $error("result FIFO overflow");
       assert (port_credit <= CREDIT_BITS'(PORT_SLOTS)) else $error("output stage credit above its slots");
     end
