@@ -11,3 +11,5 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 003,860c51d,hha_top,placement,800,-28.4,-28.4,,,,30004,166845,same layout timed at the B0 period
 004,0518b8b,hha_partition,placement,833.333,0.8,0.0,,,,36493,13479,rst_n budget 40% (the top's register beside the partition)
 004,0518b8b,hha_partition,placement,800,-32.6,-464.4,,,,36493,13479,same layout timed at the B0 period
+005,a651309,hha_partition,signoff (routed),833.333,-22.9,-22.9,9.6,0,0,36677,13466,first whole sign-off; 21 checks pass
+006,0f4968d,hha_partition,signoff (routed),833.333,24.4,0.0,9.6,0,0,36677,13466,ctrl inputs at 40%; power 49.3 mW; IR passes
