@@ -64,7 +64,8 @@ $(1)/inputs.sha: FORCE $(2)
 	  else mv $(1)/inputs.sha.new $(1)/inputs.sha; echo "$(1): inputs changed"; fi
 endef
 
-# Stages after placement, alike at both levels. Each stage keeps its database, and the
+# Stages after placement, alike at both levels: the clock tree is each level's own, the
+# routing and final scripts are shared. Each stage keeps its database, and the
 # final stage writes the level's database, DEF, netlist and parasitics, then the flow
 # check's findings last.
 # $(call layout_stages,level,folder,flow inputs)
@@ -73,17 +74,17 @@ $(call stage_inputs,$(2)/cts,$(2)/place/place.odb $(3) flow/$(1)/cts.tcl,$(PNR_V
 $(2)/cts/cts.odb: $(2)/cts/inputs.sha
 	$$(call pnr,flow/$(1)/cts.tcl,$$(@D)/cts.log)
 
-$(call stage_inputs,$(2)/grt,$(2)/cts/cts.odb $(3) flow/$(1)/grt.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS))
+$(call stage_inputs,$(2)/grt,$(2)/cts/cts.odb $(3) flow/grt.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS))
 $(2)/grt/grt.odb: $(2)/grt/inputs.sha
-	$$(call pnr,flow/$(1)/grt.tcl,$$(@D)/grt.log)
+	FLOW_LEVEL=$(1) $$(call pnr,flow/grt.tcl,$$(@D)/grt.log)
 
-$(call stage_inputs,$(2)/route,$(2)/grt/grt.odb $(3) flow/$(1)/route.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS))
+$(call stage_inputs,$(2)/route,$(2)/grt/grt.odb $(3) flow/route.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS))
 $(2)/route/route.odb: $(2)/route/inputs.sha
-	$$(call pnr,flow/$(1)/route.tcl,$$(@D)/route.log)
+	FLOW_LEVEL=$(1) $$(call pnr,flow/route.tcl,$$(@D)/route.log)
 
-$(call stage_inputs,$(2)/final,$(2)/route/route.odb $(3) flow/$(1)/final.tcl,$(PNR_VERSION) $(THREADS))
+$(call stage_inputs,$(2)/final,$(2)/route/route.odb $(3) flow/final.tcl,$(PNR_VERSION) $(THREADS))
 $(2)/final/checks.json: $(2)/final/inputs.sha
-	$$(call pnr,flow/$(1)/final.tcl,$$(@D)/final.log)
+	FLOW_LEVEL=$(1) $$(call pnr,flow/final.tcl,$$(@D)/final.log)
 $(2)/final/$(1).def $(2)/final/$(1).odb: $(2)/final/checks.json ;
 endef
 

@@ -13,6 +13,9 @@ stitch_scan_chains clk [port_names scan_in*] [port_names scan_out*] $scan_length
 
 global_placement -timing_driven -incremental -density $density
 
+# Sign-off asks for a buffer between each switching port and the logic.
+buffer_ports
+
 # scan_en and test_mode are held by case analysis in the functional constraints and
 # still need a buffer tree
 estimate_parasitics -placement

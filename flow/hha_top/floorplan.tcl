@@ -69,8 +69,12 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 set halo 0.54
 insert_taps $tap_master $halo $halo 25
 
-# Ports of a partition's tuple channel and scan chains stand on the die edge over the
-# partition's own pins, on their layers, so those nets cross the channel straight.
+source flow/hha_top/pdn.tcl
+
+# Pins, after the grid so they keep clear of its straps. Ports of a partition's tuple
+# channel and scan chains stand on the die edge over the partition's own pins, on their
+# layers, so those nets cross the channel straight.
+set supply [supply_near_edges 1.0]
 foreach inst $partitions {
   regexp {(\d+)$} [$inst getName] -> index
   set edge [expr {$index < 4 ? "north" : "south"}]
@@ -82,7 +86,7 @@ foreach inst $partitions {
     lappend pairs "scan_in\[[expr {24 * $index + $chain}]\]" "scan_in\[$chain\]"
     lappend pairs "scan_out\[[expr {24 * $index + $chain}]\]" "scan_out\[$chain\]"
   }
-  place_ports_over_pins $inst $pairs $edge
+  place_ports_over_pins $inst $pairs $edge $supply
 }
 
 # Result and APB at the north end of the east edge; clock, reset and the top's own scan
@@ -90,7 +94,7 @@ foreach inst $partitions {
 set step 0.096
 set east_pins [port_names {result_tdata* result_tvalid result_tlast result_tready pclk presetn paddr* psel penable pwrite pwdata* pstrb* prdata* pready pslverr irq}]
 set east_span [expr {[llength $east_pins] * $step}]
-place_pin_row $east_pins east [expr {$height - $east_span - 1.0}] [expr {$height - 1.0}] {M4 M6}
+place_pin_row $east_pins east [expr {$height - $east_span - 1.0}] [expr {$height - 1.0}] {M4 M6} $supply
 
 set own_scan {}
 for {set chain [lindex $scan_core_chains 0]} {$chain <= [lindex $scan_apb_chains 1]} {incr chain} {
@@ -100,9 +104,8 @@ set centre_pins [concat rst_n scan_en test_mode $own_scan]
 set centre_pins [linsert $centre_pins [expr {[llength $centre_pins] / 2}] clk]
 set middle [expr {($centre_west + $centre_east) / 2}]
 set centre_span [expr {[llength $centre_pins] * $step}]
-place_pin_row $centre_pins north [expr {$middle - $centre_span / 2}] [expr {$middle + $centre_span / 2}] {M5 M3}
-
-source flow/hha_top/pdn.tcl
+place_pin_row $centre_pins north [expr {$middle - $centre_span / 2}] [expr {$middle + $centre_span / 2}] {M5 M3} \
+  $supply
 
 set settings [open [stage_dir floorplan]/settings.json w]
 puts $settings [format {{"width_um": %.3f, "height_um": %.3f, "keepout": [%s], "channel_um": %.3f, "row_channel_um": %.3f, "north_channel_um": %.3f, "south_channel_um": %.3f, "centre_um": %.3f}} \

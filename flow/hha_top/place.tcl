@@ -74,6 +74,9 @@ foreach {clock range} [list clk $scan_core_chains pclk $scan_apb_chains] {
 
 global_placement -timing_driven -incremental -density $density
 
+# Sign-off asks for a buffer between each switching port and the logic.
+buffer_ports
+
 # scan_en and test_mode are held by case analysis in the functional constraints and
 # still need a buffer tree
 estimate_parasitics -placement

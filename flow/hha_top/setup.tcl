@@ -3,6 +3,7 @@ source flow/lib.tcl
 
 set level hha_top
 set sdc constraints/hha_top.func.sdc
+set shift_sdc constraints/hha_top.shift.sdc
 set core_period 833.333
 set block_lefs {build/hha_partition/abstract/hha_partition.lef}
 set block_libs {}
@@ -19,3 +20,15 @@ set scan_core_chains {192 211}
 set scan_apb_chains {212 215}
 set scan_length 400
 set sync_first_stage *stage1*
+
+# Clock trees of LVT buffers, skew held to half the port skew that sign-off allows and
+# edges kept sharp for its 60 ps clock slew limit at the typical corner
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 50
+set hold_margin 10
+
+# routing, which starts only with setup missed by a tenth of the period at most
+set layer_adjustment 0.25
+set route_miss_limit [expr {0.1 * $core_period}]
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

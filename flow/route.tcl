@@ -1,5 +1,5 @@
-# hha_partition detailed route, antennas and fillers
-source flow/hha_partition/setup.tcl
+# detailed route, antennas and fillers
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 set ::clock_tree_built 1
 open_stage grt {slow fast}
 set dir [stage_dir route]

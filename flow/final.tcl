@@ -1,5 +1,5 @@
-# hha_partition final views: database, DEF, netlist and parasitics, extracted timing in both modes
-source flow/hha_partition/setup.tcl
+# final views: database, DEF, netlist and parasitics, extracted timing in both modes
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 set ::clock_tree_built 1
 open_stage route {slow fast}
 set dir [stage_dir final]

@@ -1,5 +1,5 @@
-# hha_partition global route, with timing repair on the routes
-source flow/hha_partition/setup.tcl
+# global route, with timing repair on the routes
+source flow/$::env(FLOW_LEVEL)/setup.tcl
 set ::clock_tree_built 1
 open_stage cts {slow fast}
 set dir [stage_dir grt]
