@@ -1,12 +1,13 @@
 # Checks that continuous integration runs on every landing
 
 include checks.mk
+include tools/equiv.mk
 
 SIGNOFF := signoff
 SIGNOFF_CORES := 4
 CI_OUT := $(BUILD)/ci
 LEVELS := hha_partition hha_top
-CI_STEPS := ci-model ci-function ci-flow ci-early ci-own
+CI_STEPS := ci-model ci-function ci-flow ci-equiv ci-early ci-own
 
 .PHONY: ci $(CI_STEPS) $(foreach level,$(LEVELS),ci-function-$(level))
 
@@ -41,3 +42,7 @@ ci-early:
 # the project's own checks on the netlists the flow just made
 ci-own:
 	$(MAKE) -k check-scan-partition check-scan-top-quick check-xprop check-slvt
+
+# the last netlist of the flow at each level against the RTL
+ci-equiv:
+	$(MAKE) equiv
