@@ -75,7 +75,8 @@
       "+test=apb_reset +cases=workload",
       "+test=both_reset +cases=workload",
       "+test=sweep_core",
-      "+test=sweep_apb"
+      "+test=sweep_apb",
+      "+test=control"
     ],
     "timescale": "1ns/1ps"
   },
