@@ -129,7 +129,7 @@ covers the case.
      - OPEN sends the expected query tag to the partitions.  A beat with
        another tag is discarded and its ``tlast`` ignored, and consecutive
        queries use different tags.
-     - Query control run (END with beats still queued, then a new query).
+     - Bench control run (a beat with ``tlast`` held over a forced END, then a new query with another tag).
    * - An APB reset alone could issue a false command, because the request
        toggle and the APB reset state cross through separate synchronizers
        and can arrive a cycle apart.
@@ -148,7 +148,7 @@ covers the case.
        tuples still in the pipeline.
      - serious
      - The channel enable is copied at OPEN and held until the query is done.
-     - Query control run (enable written mid-query, checked against the
+     - Bench control run (enable, thresholds and tag written mid-query, checked against the
        model).
    * - A channel with no tuples could not end its part of the query, so the
        query waited for END.
