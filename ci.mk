@@ -7,7 +7,7 @@ SIGNOFF := signoff
 SIGNOFF_CORES := 4
 CI_OUT := $(BUILD)/ci
 LEVELS := hha_partition hha_top
-CI_STEPS := ci-model ci-function ci-flow ci-equiv ci-early ci-own
+CI_STEPS := ci-model ci-function ci-layout ci-equiv ci-early ci-own
 
 .PHONY: ci $(CI_STEPS) $(foreach level,$(LEVELS),ci-function-$(level))
 
@@ -46,3 +46,11 @@ ci-own:
 # the last netlist of the flow at each level against the RTL
 ci-equiv:
 	$(MAKE) equiv
+
+# The partition goes through detailed routing and is judged by its final checks. The
+# top has not routed yet, so it goes as far as placement on the partition's views.
+ci-layout:
+	$(MAKE) $(PART)/final/checks.json
+	$(FLOW_CHECK) $(PART)/final/checks.json
+	$(MAKE) abstract-partition place-top
+	$(MAKE) check-floorplan
