@@ -583,10 +583,18 @@ module hha_top_tb;
   // The bus goes idle at the falling edge after an access unless the next
   // one starts there. Inputs never change at a rising edge, because the order
   // of the bench and the design within that time step is not defined.
+  // An idle bus carries noise on the address, direction, data and strobes,
+  // which the slave must ignore while psel is low.
+  int idle_seed = 7;
+
   always @(negedge pclk) begin
     if (!apb_active) begin
       psel = 1'b0;
       penable = 1'b0;
+      paddr = 12'($random(idle_seed));
+      pwrite = 1'($random(idle_seed));
+      pwdata = $random(idle_seed);
+      pstrb = 4'($random(idle_seed));
     end
   end
 

@@ -407,7 +407,83 @@ def leftover():
     return case
 
 
-CASES = [workload, hazards, skewed, tlast_first, tlast_last, tlast_disabled, tlast_none, tag_end, leftover]
+# Bucket ladder
+
+def hash_kernel():
+    """Key differences that leave every row's index unchanged, as a basis."""
+    rows = []
+    for bit in range(64):
+        column = 0
+        for row in range(model.ROWS):
+            column |= model.HASH_MATRIX[row][bit] << (9 * row)
+        rows.append(column)
+    pivots = {}
+    kernel = []
+    for bit, column in enumerate(rows):
+        combination = 1 << bit
+        while column:
+            top = column.bit_length() - 1
+            if top not in pivots:
+                pivots[top] = (column, combination)
+                break
+            column ^= pivots[top][0]
+            combination ^= pivots[top][1]
+        if column == 0:
+            kernel.append(combination)
+    return kernel
+
+
+def colliding_keys(builder, kernel, count):
+    """Keys that share all four sketch counters."""
+    base = builder.new_key()
+    keys = []
+    seen = set()
+    while len(keys) < count:
+        key = base
+        for difference in kernel:
+            if builder.random.getrandbits(1):
+                key ^= difference
+        if key not in seen:
+            seen.add(key)
+            keys.append(key)
+    return keys
+
+
+def buckets():
+    builder = CaseBuilder(seed=1111, query_tag=0x0000_7B0B)
+    rng = builder.random
+    kernel = hash_kernel()
+    tuples = 2200
+
+    # Every key of a channel shares its counters, so the estimate grows by one
+    # a tuple and the table minimum climbs through the buckets up to 21.
+    for n in range(CHANNELS):
+        keys = colliding_keys(builder, kernel, tuples)
+        partition = builder.partitions[n]
+        fresh = 0
+        evicted = None
+
+        for index in range(tuples):
+            pick = rng.random()
+            held = [partition.key[e] for e in range(K) if partition.valid[e]]
+            if pick < 0.25 and held:
+                key = rng.choice(held)
+            elif pick < 0.35 and evicted is not None:
+                key = evicted
+            else:
+                key = keys[fresh]
+                fresh += 1
+            event = builder.send(n, key, gap=rng.choice([0, 0, 0, 1, 2, 3]), tlast=index == tuples - 1)
+            if event.evicted_key is not None:
+                evicted = event.evicted_key
+
+    case = builder.finish("buckets", "one collision class a channel, every entry reported")
+    for partition in case.result.partitions:
+        assert max(model.bucket(c) for c in partition.count) >= 21
+    return case
+
+
+CASES = [workload, hazards, skewed, tlast_first, tlast_last, tlast_disabled, tlast_none, tag_end, leftover, buckets]
 
 
 def main():
