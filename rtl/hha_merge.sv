@@ -482,8 +482,18 @@ module hha_merge #(
     end
   end
 
+  // The checks wait for a reset to have been seen, since a random start leaves the
+  // registers here inconsistent until the reset stages reach them.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (walk_rvalid == walk_history[WALK_ROUND_TRIP-1]) else $error("walk answer off its fixed latency");
       assert (probe_rvalid == {8{partition_issue_history[PARTITION_ROUND_TRIP-1]}}) else $error("probe answer off its fixed latency");
       assert (response_valid == issue_history[ROUND_TRIP-1]) else $error("merged response off its fixed latency");

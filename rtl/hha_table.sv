@@ -510,9 +510,18 @@ module hha_table #(
   end
 
   // assertions
+  // The checks wait for a reset to have been seen, since a random start leaves the
+  // registers here inconsistent until the reset stages reach them.
+  logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert ($onehot0(match)) else $error("key matches more than one entry");
       assert (!admit || $onehot(key_load)) else $error("admission does not load exactly one entry");
       assert (!(d_valid && d_victim_found && |(d_victim & ((w_update ? w_entry : '0) | (p_update ? p_entry : '0))))) else $error("victim has an update in flight");
