@@ -307,6 +307,21 @@ proc place_edge_pin {port edge along layer depth} {
     -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
 }
 
+# Two lists merged in proportion, so that each spreads evenly over the result
+proc interleave {first second} {
+  set merged {}
+  set taken 0
+  foreach item $second index [lsearch -all $second *] {
+    set due [expr {int(double($index + 1) * [llength $first] / [llength $second])}]
+    while {$taken < $due} {
+      lappend merged [lindex $first $taken]
+      incr taken
+    }
+    lappend merged $item
+  }
+  return [concat $merged [lrange $first $taken end]]
+}
+
 # Pins spread evenly along one edge, in the order given, alternating over the layers.
 # A pin moves on past supply shapes, and the pins after it on its layer keep their pitch.
 proc place_pin_row {ports edge from to layers shapes} {

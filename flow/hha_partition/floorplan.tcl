@@ -82,8 +82,9 @@ foreach inst [concat $banks $payloads] {
 }
 
 # Pins, after the grid so they keep clear of its straps. Tuple and scan face the die edge
-# (north); the merge interface and the clock face the row channel (south), in the middle,
-# between the payload memories.
+# (north); the merge interface and the clock face the row channel (south), spread over
+# the whole edge with inputs and outputs interleaved, so that the top's logic for them
+# spreads along the channel.
 set north_pins [port_names {tuple_tdata* tuple_tvalid tuple_tlast tuple_tready scan_en test_mode}]
 set scan_west {}
 set scan_east {}
@@ -93,16 +94,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set inputs [port_names {probe_valid probe_key* walk_valid walk_index* ctrl_* rst_n}]
 set outputs [port_names {status_* walk_rvalid walk_entry_valid walk_key* probe_rvalid probe_hit probe_count* probe_error* probe_sum*}]
-set south_pins [concat $inputs $outputs]
+set south_pins [interleave $inputs $outputs]
 set south_pins [linsert $south_pins [expr {[llength $south_pins] / 2}] clk]
 
 set supply [supply_near_edges 1.0]
-set pin_step 0.096
 set inner_west [expr {$bank_width + $halo}]
 set inner_east [expr {$width - $bank_width - $halo}]
-set south_span [expr {[llength $south_pins] * $pin_step}]
-place_pin_row $south_pins south [expr {$middle - $south_span / 2}] [expr {$middle + $south_span / 2}] \
-  $pin_layers_vertical $supply
+place_pin_row $south_pins south $halo [expr {$width - $halo}] $pin_layers_vertical $supply
 set tuple_span [expr {0.6 * ($inner_east - $inner_west)}]
 place_pin_row $north_pins north [expr {$middle - $tuple_span / 2}] [expr {$middle + $tuple_span / 2}] \
   $pin_layers_vertical $supply

@@ -17,7 +17,9 @@ set part_height [um [[[lindex $partitions 0] getMaster] getHeight]]
 # a 0.432 um grid, where sites and the M3 and M5 tracks meet, and heights on row pairs.
 set channel [snap_down 12.0 0.432]
 set margin [snap_down 11.0 0.432]
-set row_channel [snap_down 12.0 0.54]
+# The row channel holds the pair and chain adders and the partitions' control registers,
+# and every merge net of a half runs along it, so it is wider than a plain channel.
+set row_channel [snap_down 21.6 0.54]
 set north_channel [snap_down 12.0 0.54]
 set south_channel [snap_down 8.0 0.54]
 set height [expr {2 * $part_height + $row_channel + $north_channel + $south_channel}]
@@ -89,12 +91,21 @@ foreach inst $partitions {
   place_ports_over_pins $inst $pairs $edge $supply
 }
 
-# Result and APB at the north end of the east edge; clock, reset and the top's own scan
-# ports on the north edge over the centre column, the clock in the middle.
+# Result ports on the east edge beside the output stage, which fills the east strip next
+# to P3 from the north row's top down; APB ports above them, by the north channel. Clock,
+# reset and the top's own scan ports stand on the north edge over the centre column, the
+# clock in the middle.
 set step 0.096
-set east_pins [port_names {result_tdata* result_tvalid result_tlast result_tready pclk presetn paddr* psel penable pwrite pwdata* pstrb* prdata* pready pslverr irq}]
-set east_span [expr {[llength $east_pins] * $step}]
-place_pin_row $east_pins east [expr {$height - $east_span - 1.0}] [expr {$height - 1.0}] {M4 M6} $supply
+set east_strip [expr {$width - [lindex $columns 3] - $part_width}]
+set output_fill 0.5
+set output_height [expr {[cell_area_of {^u_merge\.u_result_port\.}] / $output_fill / $east_strip}]
+set north_row_top [expr {$north_row + $part_height}]
+set output_box [list [expr {$width - $east_strip}] [expr {$north_row_top - $output_height}] $width $north_row_top]
+set result_pins [port_names {result_tdata* result_tvalid result_tlast result_tready}]
+place_pin_row $result_pins east [lindex $output_box 1] [lindex $output_box 3] {M4 M6} $supply
+place_group_in output_stage {^(u_merge\.u_result_port\.|u_result_reset_sync\.)} $output_box
+set apb_pins [port_names {pclk presetn paddr* psel penable pwrite pwdata* pstrb* prdata* pready pslverr irq}]
+place_pin_row $apb_pins east [expr {$north_row_top + 0.5}] [expr {$height - 0.5}] {M4 M6} $supply
 
 set own_scan {}
 for {set chain [lindex $scan_core_chains 0]} {$chain <= [lindex $scan_apb_chains 1]} {incr chain} {
@@ -108,8 +119,8 @@ place_pin_row $centre_pins north [expr {$middle - $centre_span / 2}] [expr {$mid
   $supply
 
 set settings [open [stage_dir floorplan]/settings.json w]
-puts $settings [format {{"width_um": %.3f, "height_um": %.3f, "keepout": [%s], "channel_um": %.3f, "row_channel_um": %.3f, "north_channel_um": %.3f, "south_channel_um": %.3f, "centre_um": %.3f}} \
-  $width $height [join $keepout ", "] $channel $row_channel $north_channel $south_channel $centre]
+puts $settings [format {{"width_um": %.3f, "height_um": %.3f, "keepout": [%s], "channel_um": %.3f, "row_channel_um": %.3f, "north_channel_um": %.3f, "south_channel_um": %.3f, "centre_um": %.3f, "output_box": [%s]}} \
+  $width $height [join $keepout ", "] $channel $row_channel $north_channel $south_channel $centre [join $output_box ", "]]
 close $settings
 
 swap_scan_flops scan_en

@@ -11,32 +11,42 @@ set row_channel [list [lindex $south 3] [lindex $north 1]]
 set centre [list [lindex [box_of [lindex $partitions 1]] 2] [lindex [box_of [lindex $partitions 2]] 0]]
 
 # Groups. Each pair adder, with the control registers of its two partitions, sits in
-# the row channel between them, in the middle where their merge pins are. The west and
-# east chain adders sit in the row channel at the ends of P1 and P2 next to the centre
-# column, so only the chain sums cross into it. The centre chain sits where the row
-# channel meets the centre column, the result FIFO at the north end of the centre
-# column, and the output stage in the north channel by the result ports. Each box holds
-# its group at 60% and leaves the rest of the channel to the cells around it.
+# the row channel between them, along the whole edge where their merge pins are spread
+# in the same order, so the two answers of a bit meet across the channel. The west and
+# east chain adders share the region of P1's and P2's pair, which the far pair's sum
+# reaches anyway, so only one chain sum runs on to the centre column. The centre chain
+# sits where the row channel meets the centre column and the result FIFO at the north end
+# of the centre column. Those two boxes hold their groups at 60%. The output stage has
+# its region from the floorplan, beside the result ports.
 set fill 0.6
-set rows [expr {[lindex $row_channel 1] - [lindex $row_channel 0] - 1.08}]
 set die [$block getDieArea]
-set chains {1 {chain_west east} 2 {chain_east west}}
+set chains {1 chain_west 2 chain_east}
 foreach column {0 1 2 3} {
   set box [box_of [lindex $partitions $column]]
-  set members "^(u_merge\\.u_pair$column/|[format {g_partition\\?\[[%d%d]\\?\]\.} $column [expr {$column + 4}]])"
-  set span [expr {[cell_area_of $members] / $fill / $rows}]
-  set middle [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-  place_group_in pair$column $members [list [expr {$middle - $span / 2}] [lindex $row_channel 0] \
-    [expr {$middle + $span / 2}] [lindex $row_channel 1]]
+  set members "^(u_merge\\.u_pair$column/|[format {g_partition\\?\[[%d%d]\\?\]\.u_ctrl\.} $column [expr {$column + 4}]]"
   if {[dict exists $chains $column]} {
-    lassign [dict get $chains $column] chain side
-    set pattern "^u_merge\\.u_$chain/"
-    set span [expr {[cell_area_of $pattern] / $fill / $rows}]
-    set end [lindex $box [expr {$side eq "east" ? 2 : 0}]]
-    set start [expr {$side eq "east" ? $end - $span : $end + $span}]
-    place_group_in $chain $pattern [list [expr {min($start, $end)}] [lindex $row_channel 0] \
-      [expr {max($start, $end)}] [lindex $row_channel 1]]
+    append members "|u_merge\\.u_[dict get $chains $column]/"
   }
+  append members ")"
+
+  place_group_in pair$column $members [list [lindex $box 0] [lindex $row_channel 0] \
+    [lindex $box 2] [lindex $row_channel 1]]
+}
+
+# Each channel's reset synchronizer and transfer tap stand at the die edge by its tuple
+# ports, since the synchronizer gates tready on its way out.
+set die_height [um [$die yMax]]
+foreach inst $partitions {
+  regexp {(\d+)$} [$inst getName] -> index
+  set box [box_of $inst]
+  set middle [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+  if {$index < 4} {
+    set edge [list [lindex $box 3] $die_height]
+  } else {
+    set edge [list 0 [lindex $box 1]]
+  }
+  place_group_in tuple$index [format {^g_partition\\?\[%d\\?\]\.(u_channel_reset_sync\.|transfer)} $index] \
+    [list [expr {$middle - 10}] [lindex $edge 0] [expr {$middle + 10}] [lindex $edge 1]]
 }
 
 set middle [expr {([lindex $centre 0] + [lindex $centre 1]) / 2}]
@@ -51,10 +61,9 @@ set height [expr {[cell_area_of $pattern] / $fill / $width}]
 place_group_in fifo $pattern [list [lindex $centre 0] [expr {[lindex $north 3] - $height}] \
   [lindex $centre 1] [lindex $north 3]]
 
-set pattern {^u_merge\.u_result_port\.}
-set span [expr {[cell_area_of $pattern] / $fill / ([um [$die yMax]] - [lindex $north 3])}]
-place_group_in output_stage $pattern [list [expr {[um [$die xMax]] - $span}] [lindex $north 3] \
-  [um [$die xMax]] [um [$die yMax]]]
+# The control registers of a pair gather at the end of its channel nearest their source
+# and fan out to pins along the whole edge; padding spreads the cluster.
+set_placement_padding -instances [get_cells -hierarchical {g_partition*u_ctrl*}] -left 8 -right 8
 
 # A first placement for wire length alone gives the flops their places for stitching.
 set density 0.70
@@ -72,7 +81,7 @@ foreach {clock range} [list clk $scan_core_chains pclk $scan_apb_chains] {
   stitch_scan_chains $clock $inputs $outputs $scan_length $sync_first_stage $dir/scan_chains.txt
 }
 
-global_placement -timing_driven -incremental -density $density
+global_placement -timing_driven -routability_driven -incremental -density $density
 
 # Sign-off asks for a buffer between each switching port and the logic.
 buffer_ports
