@@ -88,15 +88,21 @@ module hha_result_fifo #(
   end
 
   // assertions
-  // The checks wait for a reset to have been seen, since a random start leaves the
-  // registers here inconsistent until the reset stages reach them.
-  logic checking = 1'b0;
+  // The checks wait for four cycles of reset, since a random start leaves the registers
+  // here inconsistent until the reset stages reach them, and can give a reset stage
+  // that is low for a cycle or two before the real reset arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       checking;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checking <= 1'b1;
+    if (rst_n) begin
+      reset_cycles <= checking ? reset_cycles : '0;
+    end else if (!checking) begin
+      reset_cycles <= reset_cycles + 1'b1;
     end
   end
+
+  assign checking = reset_cycles[2];
 
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
