@@ -67,7 +67,7 @@
     "seconds": 25,
     "plusargs": [
       "+test=workload +cases=workload",
-      "+test=cases +cases=hazards,skewed,tag_end,tlast_disabled,tlast_first,tlast_last,tlast_none",
+      "+test=cases +cases=hazards,skewed,tag_end,tlast_disabled,tlast_first,tlast_last,tlast_none,buckets,sketch,victims",
       "+test=cases +cases=hazards,tlast_first,tlast_last,tlast_disabled,tag_end +stall=50 +seed=1",
       "+test=cases +cases=tlast_none,skewed,workload +stall=80 +seed=2",
       "+test=registers +cases=workload",

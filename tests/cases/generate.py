@@ -5,6 +5,7 @@ import argparse
 import os
 import random
 import sys
+from itertools import product
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
@@ -409,13 +410,13 @@ def leftover():
 
 # Bucket ladder
 
-def hash_kernel():
-    """Key differences that leave every row's index unchanged, as a basis."""
+def hash_kernel(hash_rows=range(model.ROWS)):
+    """Key differences that leave the index of every given row unchanged, as a basis."""
     rows = []
     for bit in range(64):
         column = 0
-        for row in range(model.ROWS):
-            column |= model.HASH_MATRIX[row][bit] << (9 * row)
+        for place, row in enumerate(hash_rows):
+            column |= model.HASH_MATRIX[row][bit] << (9 * place)
         rows.append(column)
     pivots = {}
     kernel = []
@@ -483,7 +484,166 @@ def buckets():
     return case
 
 
-CASES = [workload, hazards, skewed, tlast_first, tlast_last, tlast_disabled, tlast_none, tag_end, leftover, buckets]
+# Single sketch rows
+
+def row_partner(builder, key, row, kernel):
+    """A key that shares the counters of the key in every row but one."""
+    while True:
+        difference = 0
+        for vector in kernel:
+            if builder.random.getrandbits(1):
+                difference ^= vector
+        if model.hash_indices(difference)[row] != 0:
+            return key ^ difference
+
+
+def sketch():
+    threshold = 140
+    builder = CaseBuilder(seed=1212, query_tag=0x0000_8C0C, admit_threshold=threshold)
+    kernels = [hash_kernel([r for r in range(model.ROWS) if r != row]) for row in range(model.ROWS)]
+
+    # The partner raises the key's counters in the other three rows, so the
+    # key's estimate is its count in the row under test. The key stays a miss
+    # up to the threshold and is then admitted at exactly threshold + 1.
+    for n in range(CHANNELS):
+        for row, gap in product(range(model.ROWS), [0, 1, 2]):
+            key = fresh_key(builder, n)
+            partner = row_partner(builder, key, row, kernels[row])
+            builder.send_all(n, [partner] * 200)
+            builder.drain(n)
+            events = builder.send_all(n, [key] * (threshold + 8), gap)
+            assert [e.estimate for e in events[:threshold + 1]] == list(range(1, threshold + 2))
+            assert events[threshold].outcome == "admit"
+            builder.drain(n)
+        builder.end_beat(n)
+
+    return builder.finish("sketch", "one sketch row under test a key, up to the admission threshold")
+
+
+# Victim slots
+
+class Ladder:
+    """Keys of one collision class, so every new one is admitted above the last."""
+
+    def __init__(self, builder, kernel):
+        self.keys = iter(colliding_keys(builder, kernel, 400))
+
+    def next(self):
+        return next(self.keys)
+
+
+def fill_high(builder, channel, kernel, entries, start=64):
+    """Admit keys of one class until the given number of entries hold counts of start and more."""
+    ladder = Ladder(builder, kernel)
+    first = ladder.next()
+    builder.send_all(channel, [first] * start)
+    for _ in range(entries - 1):
+        builder.send(channel, ladder.next())
+    builder.drain(channel)
+    return ladder
+
+
+def held(builder, channel, key, count):
+    """Admit a new key and hit it up to the count, then let it settle."""
+    events = builder.send_all(channel, [key] * count)
+    builder.drain(channel)
+    return events
+
+
+def entry_of(builder, channel, key):
+    return builder.partitions[channel].lookup(key)
+
+
+def victims():
+    builder = CaseBuilder(seed=1313, query_tag=0x0000_9D0D)
+    kernel = hash_kernel()
+
+    # A hit on the lowest bucket's only entry makes it busy for the miss right
+    # behind, which must take its victim from the second candidate bucket at
+    # that bucket's own edge (bucket 4 admits the estimate 6, bucket 6 refuses 9).
+    for channel, count, estimate, outcome in [(1, 5, 6, "admit"), (2, 8, 9, "miss")]:
+        fill_high(builder, channel, kernel, K - 2)
+        second = Ladder(builder, kernel)
+        target = second.next()
+        held(builder, channel, target, count)
+        lowest = builder.new_key()
+        held(builder, channel, lowest, 1)
+        builder.send(channel, lowest)
+        event = builder.send(channel, second.next())
+        assert event.estimate == estimate and event.outcome == outcome
+        assert event.table_minimum == model.bucket_upper_edge(model.bucket(count))
+        builder.drain(channel)
+        builder.end_beat(channel)
+
+    # The hit and its victim take the two lowest buckets, so the miss behind
+    # finds the last entry alone in the third candidate bucket.
+    channel = 3
+    ladder = fill_high(builder, channel, kernel, K - 3)
+    lower, lowest = builder.new_key(), builder.new_key()
+    held(builder, channel, lower, 2)
+    held(builder, channel, lowest, 1)
+    last = builder.new_key()
+    held(builder, channel, last, 4)
+    assert entry_of(builder, channel, last) == K - 1
+    builder.send(channel, lower)
+    event = builder.send(channel, ladder.next())
+    assert event.outcome == "admit" and event.entry == K - 1
+    builder.drain(channel)
+    builder.end_beat(channel)
+
+    # Buckets 9 and 15 are the first two of their group of eight. With bucket 9
+    # busy, the miss must evict the entry of bucket 15.
+    channel = 4
+    low_class, mid_class = Ladder(builder, kernel), Ladder(builder, kernel)
+    low, mid = low_class.next(), mid_class.next()
+    held(builder, channel, low, 24)
+    held(builder, channel, mid, 200)
+    ladder = fill_high(builder, channel, kernel, K - 2, start=256)
+    builder.send(channel, low)
+    event = builder.send(channel, ladder.next())
+    assert event.outcome == "admit" and event.evicted_key == mid
+    builder.drain(channel)
+    builder.end_beat(channel)
+
+    # A hit moves the only entry of bucket 9 up to bucket 10 while two lower
+    # buckets go busy, so the miss three cycles behind must take the lower
+    # index in bucket 10, which is not the entry that just moved.
+    channel = 0
+    ladder = fill_high(builder, channel, kernel, K - 5)
+    settled, moving = Ladder(builder, kernel).next(), Ladder(builder, kernel).next()
+    held(builder, channel, settled, 40)
+    held(builder, channel, moving, 31)
+    lower, lowest = builder.new_key(), builder.new_key()
+    held(builder, channel, lower, 3)
+    held(builder, channel, lowest, 1)
+    builder.send(channel, ladder.next())
+    builder.drain(channel)
+    builder.send(channel, moving)
+    builder.send(channel, lower, gap=2)
+    event = builder.send(channel, ladder.next())
+    assert event.outcome == "admit" and event.evicted_key == settled
+    builder.drain(channel)
+    builder.end_beat(channel)
+
+    # Back-to-back hits carry a count through bucket 14, where the entry must
+    # stay above the table minimum of bucket 12.
+    channel = 5
+    ladder = fill_high(builder, channel, kernel, K - 1)
+    heavy = builder.new_key()
+    builder.send_all(channel, [heavy] * 150)
+    event = builder.send(channel, ladder.next())
+    assert event.outcome == "admit" and event.evicted_key != heavy
+    builder.drain(channel)
+    builder.end_beat(channel)
+
+    for channel in (6, 7):
+        builder.end_beat(channel)
+
+    return builder.finish("victims", "victims from the second and third candidate buckets")
+
+
+CASES = [workload, hazards, skewed, tlast_first, tlast_last, tlast_disabled, tlast_none, tag_end, leftover, buckets,
+         sketch, victims]
 
 
 def main():
