@@ -310,7 +310,9 @@ class Check:
         middle = (x1 + width / 4, x2 - width / 4)
         self.pins_on(r"tuple_\w+(\[\d+\])?", "north")
         self.pins_on(r"scan_(in|out)\[\d+\]|scan_en|test_mode", "north")
-        self.pins_on(r"(walk|probe|ctrl|status)_\w+(\[\d+\])?|clk|rst_n", "south", middle)
+        # merge pins spread over the whole row-channel edge, the clock at its middle
+        self.pins_on(r"(walk|probe|ctrl|status)_\w+(\[\d+\])?|rst_n", "south")
+        self.pins_on(r"clk", "south", middle)
 
         macros = [name for name, (master, _) in self.design.components.items() if master.startswith("fakeregfile_")]
         banks = sorted(name for name in macros if "u_sketch" in name)

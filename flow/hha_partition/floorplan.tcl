@@ -100,7 +100,8 @@ set south_pins [linsert $south_pins [expr {[llength $south_pins] / 2}] clk]
 set supply [supply_near_edges 1.0]
 set inner_west [expr {$bank_width + $halo}]
 set inner_east [expr {$width - $bank_width - $halo}]
-place_pin_row $south_pins south $halo [expr {$width - $halo}] $pin_layers_vertical $supply
+# Pins that step past the straps push the rest along, so the row leaves room at its end.
+place_pin_row $south_pins south $halo [expr {$width - 3 * $halo}] $pin_layers_vertical $supply
 set tuple_span [expr {0.6 * ($inner_east - $inner_west)}]
 place_pin_row $north_pins north [expr {$middle - $tuple_span / 2}] [expr {$middle + $tuple_span / 2}] \
   $pin_layers_vertical $supply
