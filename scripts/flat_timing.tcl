@@ -1,0 +1,145 @@
+# Timing of a level with its blocks' routed netlists and parasitics in place, one corner and one mode
+set corner $::env(FLAT_CORNER)
+set report $::env(FLAT_REPORT)
+set dir [file dirname $report]
+file mkdir $dir
+
+# views
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+set libraries [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
+foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+
+# netlists, linked flat
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier $::env(FLAT_TOP)
+
+# Every block instance must be a module of the block's netlist that holds cells. The
+# hierarchical link gives each instance a copy of the module of its own name
+# (hha_partition_u_part1).
+set block $::env(FLAT_BLOCK)
+set block_cells {}
+foreach inst $::env(FLAT_INSTANCES) {
+  set cell [get_cells -quiet $inst]
+  if {$cell eq ""} {
+    error "flat: no instance $inst in $::env(FLAT_TOP)"
+  }
+  set module [get_property $cell ref_name]
+  if {![get_property $cell is_hierarchical] || ($module ne $block && ![string match ${block}_* $module])} {
+    error "flat: $inst is not linked to the netlist of $block"
+  }
+  dict set block_cells $inst 0
+}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  incr cells
+  set head [lindex [split [$inst getName] /] 0]
+  if {[dict exists $block_cells $head]} {
+    dict incr block_cells $head
+  }
+}
+dict for {inst count} $block_cells {
+  if {$count == 0} {
+    error "flat: $inst holds no cells"
+  }
+}
+
+# parasitics of each level
+read_spef $::env(FLAT_SPEF)
+foreach inst $::env(FLAT_INSTANCES) {
+  read_spef -path $inst $::env(FLAT_BLOCK_SPEF)
+}
+
+# The adders' carry outputs that nothing loads have no parasitics, so only drivers with
+# loads count as missing.
+proc has_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $outputs] > 0}]
+}
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set counts {}
+set missing {}
+set kind ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count found]} {
+    set kind [expr {$found eq "unannotated" ? "unannotated" : "partial"}]
+    dict set counts $kind $count
+  } elseif {$kind ne "" && [string trim $line] ne "" && [has_loads [string trim $line]]} {
+    dict lappend missing $kind [string trim $line]
+  }
+}
+if {[dict size $counts] != 2} {
+  error "flat: report_parasitic_annotation said neither count:\n$annotation"
+}
+
+# constraints, on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# reports
+set channel [open $report w]
+puts $channel "== design"
+puts $channel "top $::env(FLAT_TOP)"
+puts $channel "corner $corner"
+puts $channel "sdc $::env(FLAT_SDC)"
+puts $channel "cells $cells"
+dict for {inst count} $block_cells {
+  puts $channel "block $inst $count"
+}
+foreach clock [all_clocks] {
+  puts $channel [format "clock %s period_ps %.3f" [get_name $clock] [get_property $clock period]]
+}
+
+puts $channel "== annotation"
+foreach kind {unannotated partial} {
+  set loaded [expr {[dict exists $missing $kind] ? [dict get $missing $kind] : {}}]
+  puts $channel "$kind drivers [dict get $counts $kind] with_loads [llength $loaded]"
+  foreach name [lrange $loaded 0 19] {
+    puts $channel "  $name"
+  }
+}
+
+puts $channel "== timing"
+foreach {side check} {max setup min hold} {
+  set wns [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
+  puts $channel [format "%s wns_ps %.2f tns_ps %.2f" $check $wns $tns]
+}
+close $channel
+
+foreach {side check} {max setup min hold} {
+  report_checks -path_delay $side -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $dir/$check.rpt
+  report_checks -path_delay $side -group_path_count 20 -sort_by_slack -format json > $dir/$check.json
+}
+
+set channel [open $report a]
+puts $channel "== skew"
+close $channel
+report_clock_skew -digits 2 >> $report
+report_clock_skew -hold -digits 2 >> $report
+
+set channel [open $report a]
+puts $channel "== latency"
+close $channel
+report_clock_latency -digits 2 >> $report
+
+set channel [open $report a]
+puts $channel "== end"
+close $channel
