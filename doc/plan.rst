@@ -646,8 +646,9 @@ the pair and chain adders.
 Floorplan
 ---------
 
-The numbers in this section are estimates, to be replaced after the first
-synthesis.
+The partition outline was first estimated from the planned cell count, as
+below.  The outlines that the floorplan scripts give at 62% partition
+utilization from the synthesized netlist are under `Die and channels`_.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -674,28 +675,36 @@ floorplan script snaps it to the row and site grid.
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-The die is 500 x 312 um (1.6:1).  From west to east it holds an 11 um strip,
-two partitions with a 12 um channel between them, the 90 um centre column, two
-more partitions with a 12 um channel, and an 11 um strip on the east edge.  From
-south to north it holds the bottom row (144 um), the 12 um row channel, the top
-row (144 um) and the 12 um north channel.  Every plain channel is therefore at
-most 12 um wide.
+The partition comes out of its floorplan script at 92.448 x 145.8 um, and the
+die at 532.224 x 332.640 um (1.6:1).  From west to east the die holds a
+10.8 um strip, P0, an 11.7 um channel, P1, the 117.5 um centre column, P2, an
+11.7 um channel, P3 and a 10.8 um strip on the east edge.  From south to north
+it holds a 7.6 um strip for the south channels' port cells, the bottom row,
+the 21.6 um row channel, the top row and the 11.9 um north channel.  The
+centre column takes whatever width keeps the die at 1.6:1.
+
+The vertical channels, the edge strips and the north channel are plain
+channels of at most 12 um.  The row channel is not: it holds the pair and
+chain adders and the control registers of all eight partitions, and every
+merge net of one half runs along it.  At 12 um it overflowed at global route
+by about 40,000 tracks even with the merge pins spread along the partition
+edge, and at 21.6 um it routes (run 007).
 
 .. code-block:: text
 
-   y=312 +-------------------------------------------------------------+
-         |                       north channel                         |
-   y=300 |   +--------+ +--------+            +--------+ +--------+    |
-         |   |   P0   | |   P1   |   centre   |   P2   | |   P3   |    |
-         |   |   R0   | |   R0   |   column   |   R0   | |   R0   |    |
-   y=156 |   +--------+ +--------+            +--------+ +--------+    |
-         |                       row channel                           |
-   y=144 |   +--------+ +--------+            +--------+ +--------+    |
-         |   |   P4   | |   P5   |            |   P6   | |   P7   |    |
-    y=60 |   |   MX   | |   MX   | +--------+ |   MX   | |   MX   |    |
-         |   |        | |        | |keep-out| |        | |        |    |
-     y=0 +---+--------+-+--------+-+--------+-+--------+-+--------+----+
-         0   11     102 114    205 210    290 295    386 398    489  500
+  y=332.6 +---------------------------------------------------------------------+
+          |  north channel: tuple, scan and APB ports, APB bus to the east edge  |
+  y=320.8 |  +--------+  +--------+             +--------+  +--------+  +----+  |
+          |  |   P0   |  |   P1   |   centre    |   P2   |  |   P3   |  |out |  |
+          |  |   R0   |  |   R0   |   column    |   R0   |  |   R0   |  |put |  |
+  y=175.0 |  +--------+  +--------+             +--------+  +--------+  +----+  |
+          |  row channel: pair and chain adders, control registers             |
+  y=153.4 |  +--------+  +--------+             +--------+  +--------+          |
+          |  |   P4   |  |   P5   |             |   P6   |  |   P7   |          |
+   y=60.0 |  |   MX   |  |   MX   | +---------+ |   MX   |  |   MX   |          |
+          |  |        |  |        | |keep-out | |        |  |        |          |
+    y=0.0 +--+--------+--+--------+-+---------+-+--------+--+--------+----------+
+          0 10.8   103.2 114.9  207.4 226  306 324.9  417.3 429.0 521.4    532.2
 
 .. list-table::
    :header-rows: 1
@@ -704,104 +713,61 @@ most 12 um wide.
    * - Item
      - Placement
    * - Top row
-     - P0 to P3 west to east in R0, tuple pins on their north edges
+     - P0 to P3 west to east in R0, tuple and scan pins on their north edges
    * - Bottom row
-     - P4 to P7 in MX, tuple pins on their south edges at the die edge
+     - P4 to P7 in MX, tuple and scan pins on their south edges at the die edge
    * - Row channel
-     - 12 um between the rows, holding the pair and chain stages and the
-       probe, walk and answer pipelines
+     - 21.6 um between the rows.  Each pair adder and the control registers
+       of its two partitions lie along the whole partition edge, where the
+       merge pins are.  The west and east chain adders share the region of
+       the pair next to the centre column (P1 and P5, P2 and P6), and the
+       pair regions stop 6 um short of the centre column, where all the nets
+       of a half leave the channel.
    * - North channel
-     - 12 um between the top row and the die edge, carrying the link to the
-       output stage and the APB bus from the centre column to the east edge
+     - 11.9 um between the top row and the die edge, carrying the APB bus
+       and the link from the result FIFO to the output stage
    * - Keep-out
-     - 80 x 60 um at the middle of the south edge, between P5 and P6, for the
-       chip's process monitor and thermal sensor
+     - 80 x 60 um at the middle of the south edge, under the centre column,
+       for the chip's process monitor and thermal sensor
    * - Centre column
-     - 90 um wide, between P1 and P2 and above the keep-out, holding the merge
-       engine, the result FIFO, query control and the APB registers
+     - Between P1 and P2 and above the keep-out, holding the merge engine,
+       the centre chain adder, the result FIFO at its north end, query
+       control and the APB registers
    * - East strip
-     - The output stage and the result and APB ports, at the north end
+     - The output stage (skid and result register, about 780 cells) beside
+       P3 at the north end, with the result ports on the east edge beside it
+       and the APB ports above them
+   * - Edge strips by the tuple ports
+     - Each channel's reset synchronizer and transfer tap, which gate
+       ``tready`` and feed ``TUPLE_COUNT``, next to the channel's ports
 
-Each partition has its walk, probe, control and status pins at the middle of
-the edge that faces the row channel, so Pn and Pn+4 meet face to face.
-``clk`` and ``rst_n`` enter on the north edge above the centre column, and the
-top clock tree is balanced to the eight partition clock pins.  Each channel's
-``tvalid`` and ``tready`` are also tapped for ``TUPLE_COUNT``, registered in
-the row channel after crossing the partition on M7.  Channel rows narrower than
-14 um get their tap cells by script, because every cell must be within 30 um
-of one.
+Each partition has its walk, probe, control and status pins spread over the
+whole edge that faces the row channel, inputs and outputs interleaved in
+proportion and the clock at the middle.  Every partition has the same pins,
+and MX mirrors only in y, so bit n of Pn and of Pn+4 face each other across
+the channel and the pair adder takes its two inputs straight across.
+``clk`` and ``rst_n`` enter on the north edge above the centre column, and
+the top clock tree is balanced to the eight partition clock pins by the
+insertion delay that the partition's timing view gives.  Channel rows
+narrower than 14 um get their tap cells by script, because every cell must be
+within 30 um of one.
 
 Nets across the channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-East-west top nets can use only the row and north channels, because the
-partitions take M1 to M6 and M7 runs north-south.  A 12 um channel has 333 M2
-tracks (0.036 um pitch), 250 on M4 (0.048 um) and 187 on M6 (0.064 um), 770 in
-all.  The worst cuts of the row channel are at the two edges of the centre
-column, where everything of one half crosses.  The probe bus, the shared
-control fields and the walk index are one bus to each half, and the answers
-cross as chain sums.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 16 16 16
-
-   * - Nets
-     - Row, west
-     - Row, east
-     - North
-   * - Walk request (index 7, one valid per partition)
-     - 11
-     - 11
-     -
-   * - Probe request (valid, key)
-     - 65
-     - 65
-     -
-   * - Control (shared 66, one enable per partition)
-     - 70
-     - 70
-     -
-   * - Walk answers (valid, entry valid, key, side)
-     - 67
-     - 67
-     -
-   * - Probe answers (valid, 4 hits, count, error, sum)
-     - 133
-     - 133
-     -
-   * - Status (5 per partition)
-     - 20
-     - 20
-     -
-   * - Tuple transfer taps
-     - 4
-     - 4
-     -
-   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
-     - 4
-     - 4
-     -
-   * - Link to the output stage (valid, record, ``tlast``, credit)
-     -
-     -
-     - 195
-   * - APB with ``pclk``, ``presetn`` and ``irq``
-     -
-     -
-     - 88
-   * - Total
-     - 374
-     - 374
-     - 283
-   * - Share of 770 tracks
-     - 49%
-     - 49%
-     - 37%
-
-Every cut is under 75%.  The channel's own cells use part of M2, so the global
-route of the placed top is the real check, and the floorplan check must
-repeat this count from the netlist.
+East-west top nets can use only the row and north channels and the south
+strip, because the partitions take M1 to M6 and M7 runs north-south.  A
+channel of height h has h/0.036 tracks on M2, h/0.048 on M4 and h/0.064 on
+M6, about 64 tracks per um, of which global routing counts three quarters as
+usable.  The nets that must run along the row channel at the mouth of the
+centre column are the far pair's sum (199 nets), the chain sum of the half
+(about 200), the probe and control broadcasts (about 150), and the fan-out of
+the control registers, which gather at the inner end of their region, about
+550 to 650 in all by the count of run 007.  Against the 575 usable tracks of
+a 12 um channel that does not fit, and against the 1,036 of 21.6 um it does.
+The floorplan check repeats the count from the placed netlist at each cut
+between partitions and fails at 75% of the raw tracks, and the global route
+of the placed top is the real check.
 
 Power and layers
 ----------------
