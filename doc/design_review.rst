@@ -35,8 +35,9 @@ covers the case.
        With none, the tuple is not admitted and its estimate goes into the
        partition minimum.
      - Bench cases runs, hazards case (K + 2 new keys back to back from an empty table, with and
-       without an early key repeated).  Assertion that an admission sets
-       exactly one entry enable.
+       without an early key repeated) and victims case (a hit makes the
+       lowest bucket, or the two lowest, busy for the miss right behind it).
+       Assertion that an admission sets exactly one entry enable.
    * - The partition minimum took the estimate of every tuple that was not
        admitted, hits included.  One heavy key on channel 0 raised the
        minimum of P0 to its own count, and every key absent from P0 was then
@@ -94,7 +95,20 @@ covers the case.
        buses use a north channel.  Every cut stays under 75% of its tracks.
      - Floorplan check of nets against tracks at each cut (run 003: 60% at
        the fullest cut).  Global route of the top on the routed partition's
-       abstract has not run yet.
+       abstract (run 007), which showed the row below.
+   * - With the pair sums chained, a 12 um row channel still overflowed at
+       global route by 79,623 tracks.  Each pair's 686 merge pins stood in a
+       33 um field, the pair sum ran to a chain adder at the far end of P1
+       and P2, and the output stage filled the north channel where P3's
+       tuple ports enter.  At the mouth of the centre column 550 to 650 nets
+       run along the channel against about 575 usable tracks.
+     - serious
+     - Merge pins spread over the whole partition edge, inputs and outputs
+       interleaved, so the pair adders take both answers straight across.
+       Chain adders share the near pair's region.  The output stage sits in
+       the east strip beside the result ports.  The row channel, which holds
+       logic and is not a plain channel, is 21.6 um.
+     - Global route of the placed top after its clock tree (run 007).
    * - A result FIFO of 15 records or more (about 2,900 flops) did not fit at
        the east end of the row channel, and channel rows under 14 um get no
        tap cells from the flow.
