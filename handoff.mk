@@ -15,7 +15,9 @@ $(TOP)/final/hha_top.v $(TOP)/final/hha_top.spef: $(TOP)/final/checks.json ;
 
 # Abstract and timing views of the routed top, written like the partition's, one corner a
 # session. The clock port's driving cell comes out of the constraints, since it would be
-# counted into every arc of the view.
+# counted into every arc of the view. The final stage's SPEF is read back rather than the
+# database extracted again, so the views time the wires that the hand-off's SPEF holds (on
+# the partition the two ways differ by 0.13 ps at most).
 define HANDOFF_VIEWS_SCRIPT
 source flow/$$::env(HANDOFF_LEVEL)/setup.tcl
 set corner $$::env(HANDOFF_CORNER)
@@ -26,7 +28,7 @@ read_views $$role
 read_db $$::env(HANDOFF_DB)
 set ::clock_tree_built 1
 read_constraints $$core_period $$dir/views.sdc
-extract_parasitics -for_timing -ext_model_file $$::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $$::env(HANDOFF_SPEF)
 report_clock_latency > $$dir/latency_$$corner.rpt
 report_check_types -max_slew -violators > $$dir/slew_$$corner.rpt
 
@@ -47,9 +49,11 @@ $(HANDOFF_VIEWS)/views.sdc: $(TOP_SDC) | $(HANDOFF_VIEWS)
 	grep -v set_driving_cell $< > $@
 
 # The slow session, which runs first, writes the LEF too.
-$(HANDOFF_VIEWS)/hha_top.lef: $(TOP)/final/hha_top.odb $(PART_VIEWS) $(HANDOFF_VIEWS)/views.tcl $(HANDOFF_VIEWS)/views.sdc
+$(HANDOFF_VIEWS)/hha_top.lef: $(TOP)/final/hha_top.odb $(TOP)/final/hha_top.spef $(PART_VIEWS) \
+  $(HANDOFF_VIEWS)/views.tcl $(HANDOFF_VIEWS)/views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_LEVEL=hha_top HANDOFF_CORNER=$$corner HANDOFF_DIR=$(@D) HANDOFF_DB=$< \
+	  HANDOFF_LEVEL=hha_top HANDOFF_CORNER=$$corner HANDOFF_DIR=$(@D) \
+	    HANDOFF_DB=$(TOP)/final/hha_top.odb HANDOFF_SPEF=$(TOP)/final/hha_top.spef \
 	    $(call pnr,$(@D)/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/hha_top_$(corner).lib): $(HANDOFF_VIEWS)/hha_top.lef ;
