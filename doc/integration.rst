@@ -160,3 +160,67 @@ The register-file macros are the ASAP7 kit's ``fakeregfile_128x64`` and
 ``fakeregfile_64x64``, whose timing views are typical only.  The block was
 closed with 10% OCV on them, and its figures that depend on them are
 estimates.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` gathers the views of each level into
+``build/handoff/hha_partition/`` and ``build/handoff/hha_top/``.  Each file
+there is made by a rule on the file that the flow writes, so a view that is
+missing or older than its source is made first by the stage that owns it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - File
+     - Stage
+     - Made from
+   * - ``LEVEL.gds``
+     - gds
+     - The final DEF, with the cell layouts (and at the top the partition's
+       GDS) merged in
+   * - ``LEVEL.lef``
+     - abstract
+     - The final database, in the slow-corner session
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - abstract
+     - The final database and its parasitics, one corner a session
+   * - ``LEVEL.v``, ``LEVEL.spef``
+     - final
+     - The final stage
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints
+     - The level's constraints in the repository
+
+The partition's LEF and Liberty are those that the top was built with.  The
+top's are written the same way by the hand-off itself, which the manifest
+gives as stage ``handoff``.  These sessions read the final SPEF back and time
+each partition through its Liberty of the same corner.  The constraints of the
+views leave out ``set_driving_cell``, because a driver on the clock port would
+be counted into every arc.
+
+Each folder holds a ``manifest.txt`` with one tab-separated line a file: the
+name, its sha256, the stage that made it and the path it was copied from.  The
+manifest is written only while every copy still equals its source, so a set
+taken while the flow was rewriting a level fails rather than mixing two runs.
+The receiving side can check a folder with::
+
+   awk -F'\t' 'NR > 1 {print $2 "  " $1}' manifest.txt | sha256sum -c
+
+The SDC files take their port budgets from the sign-off kit's
+``at_mean_arrival`` procedure, so they must be read where that kit is
+installed.  Their times are in ps.
+
+Before the views go out, ``make check-flat`` times ``hha_top`` with the
+partition's routed netlist and SPEF in all eight places, as the chip will.
+It runs one session for each corner (slow, fast) and mode, and writes the
+slack, the 20 worst paths, the clock skew and latency and each level's
+utilization to ``build/flat/flat.json``, with a summary beside it.  Negative
+slack fails the check unless ``signoff/pending`` holds a ``flat_timing`` row.
+A missing input, a final stage that has not finished, a partition left
+unlinked, a loaded driver without parasitics, a report that cannot be read,
+and a session that crashes or runs past 900 s fail it in every case.
+``make check-flat-partition`` runs the partition alone on its own constraints
+and gives the figures of its final stage again, within 2 ps at the fast
+corner, where the flow's session holds both corners.
