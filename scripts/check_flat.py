@@ -146,22 +146,28 @@ def parse_timing(lines, report):
 def parse_skew(lines, report):
     skew = {}
     clock = None
+    pins = {}
     for line in lines:
         if not line.strip() or tool_message(line) or re.fullmatch(r"-+", line.strip()):
             continue
         match = re.fullmatch(r"Clock (\S+)", line)
         if match:
-            clock = match.group(1)
+            clock, pins = match.group(1), {}
+            skew.setdefault(clock, {})
             continue
+        if not clock:
+            raise unreadable(report, "skew", line)
         match = re.fullmatch(rf"\s*({NUMBER}) (setup|hold) skew", line)
-        if match and clock:
-            skew.setdefault(clock, {})[f"{match.group(2)}_ps"] = float(match.group(1))
+        if match:
+            skew[clock][match.group(2)] = {"skew_ps": float(match.group(1)), **pins}
             continue
-        match = re.fullmatch(rf"\s*({NUMBER}) (source|target) latency (\S+) [\^v]", line)
-        if match and clock:
-            skew.setdefault(clock, {})[f"{match.group(2)}_pin"] = match.group(3)
+        match = re.fullmatch(rf"\s*{NUMBER} (source|target) latency (\S+) [\^v]", line)
+        if match:
+            pins[f"{match.group(1)}_pin"] = match.group(2)
             continue
-        if clock and re.fullmatch(rf"\s*{NUMBER} (clock uncertainty|CRPR)", line):
+        if re.fullmatch(rf"\s*{NUMBER} (clock uncertainty|CRPR)", line):
+            continue
+        if line.strip() == "No launch/capture paths found.":
             continue
         raise unreadable(report, "skew", line)
     return skew
@@ -362,16 +368,24 @@ def utilization(level, def_path, masters, sites):
 
 def summary_lines(result):
     lines = []
+    for session in list(result["sessions"].values())[:1]:
+        design = session["design"]
+        blocks = ", ".join(f"{name} {count}" for name, count in design["blocks"].items())
+        lines.append(f"{design['top']}: {design['cells']} cells" + (f" ({blocks})" if blocks else ""))
     for key, session in result["sessions"].items():
         timing = session["timing"]
         lines.append(f"{key:12} setup WNS {timing['setup']['wns_ps']:9.2f} ps TNS {timing['setup']['tns_ps']:11.2f} ps"
                      f"   hold WNS {timing['hold']['wns_ps']:8.2f} ps TNS {timing['hold']['tns_ps']:11.2f} ps")
         for clock, figures in session["skew"].items():
-            edges = session["latency"].get(clock, {})
-            low = min((entry["min_ps"] for entry in edges.values()), default=float("nan"))
-            high = max((entry["max_ps"] for entry in edges.values()), default=float("nan"))
-            lines.append(f"{'':12} {clock}: skew setup {figures.get('setup_ps', float('nan')):.2f} ps"
-                         f" hold {figures.get('hold_ps', float('nan')):.2f} ps, latency {low:.2f} to {high:.2f} ps")
+            edges = session["latency"].get(clock, {}).values()
+            if "setup" not in figures or "hold" not in figures or not edges:
+                lines.append(f"{'':12} {clock}: no register pairs")
+                continue
+            low = min(entry["min_ps"] for entry in edges)
+            high = max(entry["max_ps"] for entry in edges)
+            lines.append(f"{'':12} {clock}: skew setup {figures['setup']['skew_ps']:.2f} ps"
+                         f" hold {figures['hold']['skew_ps']:.2f} ps,"
+                         f" latency {low:.2f} to {high:.2f} ps")
     for level, figures in result["utilization"].items():
         lines.append(f"{level}: utilization {100 * figures['utilization']:.1f}% "
                      f"({figures['cell_um2']:.0f} of {figures['core_um2']:.0f} um2)")
