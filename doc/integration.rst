@@ -166,8 +166,9 @@ Hand-off views
 
 ``make handoff`` gathers the views of each level into
 ``build/handoff/hha_partition/`` and ``build/handoff/hha_top/``.  Each file
-there is made by a rule on the file that the flow writes, so a view that is
-missing or older than its source is made first by the stage that owns it.
+there is copied by a rule on the file that the flow writes, so a source that
+is missing is first made by the stage that owns it, and a copy older than its
+source is taken again.
 
 .. list-table::
    :header-rows: 1
