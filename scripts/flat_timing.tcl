@@ -13,7 +13,7 @@ foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 
-# netlists, linked flat
+# netlists, linked with their hierarchy so that each block's parasitics find it
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
@@ -129,17 +129,17 @@ foreach {side check} {max setup min hold} {
   report_checks -path_delay $side -group_path_count 20 -sort_by_slack -format json > $dir/$check.json
 }
 
-set channel [open $report a]
-puts $channel "== skew"
-close $channel
+proc begin_section {report name} {
+  set channel [open $report a]
+  puts $channel "== $name"
+  close $channel
+}
+
+begin_section $report skew
 report_clock_skew -digits 2 >> $report
 report_clock_skew -hold -digits 2 >> $report
 
-set channel [open $report a]
-puts $channel "== latency"
-close $channel
+begin_section $report latency
 report_clock_latency -digits 2 >> $report
 
-set channel [open $report a]
-puts $channel "== end"
-close $channel
+begin_section $report end
