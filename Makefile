@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BUILD := build
-THREADS := 4
+THREADS := 8
 PYTHON := python3
 
 include tools/tools.mk
@@ -194,7 +194,8 @@ check-floorplan: $(PART)/place/place.odb $(TOP)/place/place.odb
 
 # What CI runs of the flow: each level through detailed routing and its final check, as
 # far as it gets. A level that fails stops the levels above it; the check of every level
-# that got there still runs. Tools take 4 threads each, and at most two run side by side.
+# that got there still runs. The layout tools take 8 threads, the thread count that the
+# recorded runs used, so CI repeats them exactly.
 FLOW_CHECK := $(PYTHON) scripts/check_flow.py --pending signoff/pending
 ci-flow:
 	@status=0; \

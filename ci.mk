@@ -11,10 +11,24 @@ CI_STEPS := ci-model ci-function ci-layout ci-equiv ci-early ci-own
 
 .PHONY: ci $(CI_STEPS) $(foreach level,$(LEVELS),ci-function-$(level))
 
-# Every step runs even after one fails, and the last line counts them
+# Every step runs even after one fails, and the last line counts them. The function
+# checks and the layout need nothing of each other, so they run side by side.
+CI_PARALLEL := ci-function ci-layout
+CI_AFTER := ci-equiv ci-early ci-own
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	if $(MAKE) --no-print-directory ci-model; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: ci-model FAILED"; fi; \
+	mkdir -p $(CI_OUT); pids=(); \
+	for step in $(CI_PARALLEL); do \
+	  $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1 & pids+=($$!); \
+	done; \
+	index=0; for step in $(CI_PARALLEL); do \
+	  if wait $${pids[$$index]}; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	  tail -40 $(CI_OUT)/$$step.log; index=$$((index + 1)); \
+	done; \
+	for step in $(CI_AFTER); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
@@ -26,7 +40,7 @@ ci-model:
 	/usr/bin/python3 -m pytest -q tests/model
 
 # function checks at each level, each run in its own folder
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 define function_rule
 ci-function-$(1):
@@ -47,10 +61,5 @@ ci-own:
 ci-equiv:
 	$(MAKE) equiv
 
-# The partition goes through detailed routing and is judged by its final checks. The
-# top has not routed yet, so it goes as far as placement on the partition's views.
-ci-layout:
-	$(MAKE) $(PART)/final/checks.json
-	$(FLOW_CHECK) $(PART)/final/checks.json
-	$(MAKE) abstract-partition place-top
-	$(MAKE) check-floorplan
+# Each level through detailed routing and its final checks, then the floorplan check
+ci-layout: ci-flow
