@@ -575,21 +575,22 @@ def victims():
         builder.drain(channel)
         builder.end_beat(channel)
 
-    # The hit and its victim take the two lowest buckets, so the miss behind
-    # finds the last entry alone in the third candidate bucket.
-    channel = 3
-    ladder = fill_high(builder, channel, kernel, K - 3)
-    lower, lowest = builder.new_key(), builder.new_key()
-    held(builder, channel, lower, 2)
-    held(builder, channel, lowest, 1)
-    last = builder.new_key()
-    held(builder, channel, last, 4)
-    assert entry_of(builder, channel, last) == K - 1
-    builder.send(channel, lower)
-    event = builder.send(channel, ladder.next())
-    assert event.outcome == "admit" and event.entry == K - 1
-    builder.drain(channel)
-    builder.end_beat(channel)
+    # The hit and its victim take the two lowest buckets, 12 and 13, so the miss
+    # behind finds the last entry alone in the third candidate bucket, 14. Both
+    # lower entries climbed through bucket 11 by hits, which must leave it empty.
+    for channel in (3, 6, 7):
+        ladder = fill_high(builder, channel, kernel, K - 3, start=256)
+        lower, lowest = builder.new_key(), builder.new_key()
+        held(builder, channel, lower, 96)
+        held(builder, channel, lowest, 64)
+        last = builder.new_key()
+        held(builder, channel, last, 150)
+        assert entry_of(builder, channel, last) == K - 1
+        builder.send(channel, lower)
+        event = builder.send(channel, ladder.next())
+        assert event.outcome == "admit" and event.entry == K - 1
+        builder.drain(channel)
+        builder.end_beat(channel)
 
     # Buckets 9 and 15 are the first two of their group of eight. With bucket 9
     # busy, the miss must evict the entry of bucket 15.
@@ -635,9 +636,6 @@ def victims():
     assert event.outcome == "admit" and event.evicted_key != heavy
     builder.drain(channel)
     builder.end_beat(channel)
-
-    for channel in (6, 7):
-        builder.end_beat(channel)
 
     return builder.finish("victims", "victims from the second and third candidate buckets")
 
