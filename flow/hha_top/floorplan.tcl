@@ -19,7 +19,7 @@ set channel [snap_down 12.0 0.432]
 set margin [snap_down 11.0 0.432]
 # The row channel holds the pair and chain adders and the partitions' control registers,
 # and every merge net of a half runs along it, so it is wider than a plain channel.
-set row_channel [snap_down 21.6 0.54]
+set row_channel [snap_down 27.0 0.54]
 set north_channel [snap_down 12.0 0.54]
 set south_channel [snap_down 8.0 0.54]
 set height [expr {2 * $part_height + $row_channel + $north_channel + $south_channel}]
@@ -92,7 +92,7 @@ foreach inst $partitions {
 }
 
 # Result ports on the east edge beside the output stage, which fills the east strip next
-# to P3 from the north row's top down; APB ports above them, by the north channel. Clock,
+# to P3 from the north row's top down; APB ports just below them. Clock,
 # reset and the top's own scan ports stand on the north edge over the centre column, the
 # clock in the middle.
 set step 0.096
@@ -105,7 +105,8 @@ set result_pins [port_names {result_tdata* result_tvalid result_tlast result_tre
 place_pin_row $result_pins east [lindex $output_box 1] [lindex $output_box 3] {M4 M6} $supply
 place_group_in output_stage {^(u_merge\.u_result_port\.|u_result_reset_sync\.)} $output_box
 set apb_pins [port_names {pclk presetn paddr* psel penable pwrite pwdata* pstrb* prdata* pready pslverr irq}]
-place_pin_row $apb_pins east [expr {$north_row_top + 0.5}] [expr {$height - 0.5}] {M4 M6} $supply
+set apb_span [expr {0.25 * [llength $apb_pins]}]
+place_pin_row $apb_pins east [expr {[lindex $output_box 1] - $apb_span}] [lindex $output_box 1] {M4 M6} $supply
 
 set own_scan {}
 for {set chain [lindex $scan_core_chains 0]} {$chain <= [lindex $scan_apb_chains 1]} {incr chain} {
