@@ -136,14 +136,16 @@ PART_LEFS := $(LEFS)
 $(PART)/final/hha_partition.gds: $(PART)/final/hha_partition.def $(GDS_SCRIPT)
 	$(call stream,hha_partition,$<,$(PART_LEFS),$(CELL_GDS),fakeregfile_.*,$@)
 
-# Views of the routed partition, one session a corner, so each keeps its own clock-to-output
+# Views of the routed partition, one session a corner, so each keeps its own clock-to-output.
+# The abstract blocks each layer over the whole outline, so every pin gets its cutout.
 ABSTRACT_CORNERS := ss tt ff
 $(eval $(call stage_inputs,$(PART)/abstract,$(PART)/final/hha_partition.odb $(PART_FLOW) \
-  flow/hha_partition/abstract.tcl,$(PNR_VERSION)))
+  flow/hha_partition/abstract.tcl flow/lef_cutouts.py,$(PNR_VERSION)))
 $(PART)/abstract/hha_partition.lef: $(PART)/abstract/inputs.sha
 	for corner in $(ABSTRACT_CORNERS); do \
 	  FLOW_CORNER=$$corner $(call pnr,flow/hha_partition/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; \
 	done
+	$(PYTHON) flow/lef_cutouts.py $@
 
 # top
 synth-top: $(TOP)/synth/hha_top.v
