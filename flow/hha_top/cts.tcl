@@ -8,6 +8,51 @@ set dir [stage_dir cts]
 # by the insertion delay that its view gives, so the registers inside land with ours.
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
 buffer_bare_clocks [lindex $clock_buffers 0]
+
+# The tree lands each partition's registers, its clock pin plus the insertion delay of its
+# view, ahead of the top's own registers, while the tuple inputs, which the partitions
+# capture, count from the mean arrival at the top's registers. A chain of buffers at each
+# partition's clock pin closes the gap.
+set ::clock_tree_built 1
+read_constraints $core_period
+estimate_parasitics -placement
+set channel [open [dict get $block_libs slow]]
+set view [read $channel]
+close $channel
+set inside {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+  set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
+  regexp $pattern $view -> value
+  lappend inside $value
+}
+set inside [expr {([lindex $inside 0] + [lindex $inside 1]) / 2}]
+set arrival_sum 0.0
+set registers 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[regexp {^[0-9.]+$} $arrival]} {
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr registers
+  }
+}
+if {$registers == 0} {
+  error "no register of the top has a clock arrival"
+}
+set top_mean [expr {$arrival_sum / $registers}]
+foreach inst [instances_of hha_partition] {
+  set name [$inst getName]
+  set pin [get_pins $name/clk]
+  for {set step 0} {$step < 12} {incr step} {
+    if {[get_property $pin arrival_max_rise] + $inside >= $top_mean - 10} {
+      break
+    }
+    insert_buffer -load_pins $pin -buffer_cell [lindex $clock_buffers 0] \
+      -buffer_name ${name}_clock_delay$step -net_name ${name}_clock_delay$step
+    estimate_parasitics -placement
+  }
+  puts [format "%s clock pin at %.1f ps after %d delay buffers, registers inside at about %.1f ps, top registers at %.1f ps" \
+    $name [get_property $pin arrival_max_rise] $step [expr {[get_property $pin arrival_max_rise] + $inside}] $top_mean]
+}
 detailed_placement
 
 # Port budgets follow the tree
