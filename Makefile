@@ -137,7 +137,7 @@ $(PART)/final/hha_partition.gds: $(PART)/final/hha_partition.def $(GDS_SCRIPT)
 	$(call stream,hha_partition,$<,$(PART_LEFS),$(CELL_GDS),fakeregfile_.*,$@)
 
 # Views of the routed partition, one session a corner, so each keeps its own clock-to-output.
-# The abstract blocks each layer over the whole outline, so every pin gets its cutout.
+# Its own shapes on the signal pins come out of the abstract's obstructions.
 ABSTRACT_CORNERS := ss tt ff
 $(eval $(call stage_inputs,$(PART)/abstract,$(PART)/final/hha_partition.odb $(PART_FLOW) \
   flow/hha_partition/abstract.tcl flow/lef_cutouts.py,$(PNR_VERSION)))

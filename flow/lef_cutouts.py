@@ -1,56 +1,43 @@
 #!/usr/bin/env python3
-"""Cut pin access into the obstructions of a block's abstract LEF.
+"""Clear the signal pins of a block's abstract LEF from its obstructions.
 
-The abstract blocks every layer that the block uses over its whole outline, pins
-included, so a wire of the level above that reaches a pin shorts with the
-obstruction. Each pin on a routing layer gets a cutout in that layer's obstruction,
-as deep as the pin plus a spacing and as wide as the pin plus a spacing on each side.
+The abstract keeps the block's own shapes within a band along its edges and blocks the
+rest. Among those shapes are the pins and the block's wires on them, which a wire of
+the level above that reaches a pin would short. Every obstruction shape in the band
+that overlaps a signal pin on its layer is dropped; the rest stay as they are.
 """
 
 import argparse
 import re
 import sys
 
+SUPPLIES = ("VDD", "VSS")
+
 
 def parse_rect(line):
-    values = re.findall(r"-?\d+(?:\.\d+)?", line)
-    return [float(v) for v in values[:4]]
+    return [float(v) for v in re.findall(r"-?\d+(?:\.\d+)?", line)[:4]]
 
 
-def subtract(box, holes):
-    # A box minus the holes inside it, as boxes: bands between the holes' y edges,
-    # each cut at the holes that cover the band.
-    x1, y1, x2, y2 = box
-    edges = sorted({y1, y2} | {h[1] for h in holes} | {h[3] for h in holes})
-    edges = [y for y in edges if y1 <= y <= y2]
-    pieces = []
-    for low, high in zip(edges, edges[1:]):
-        if high - low <= 0:
-            continue
-        cuts = sorted((h[0], h[2]) for h in holes if h[1] <= low and h[3] >= high)
-        start = x1
-        for left, right in cuts:
-            if left > start:
-                pieces.append((start, low, min(left, x2), high))
-            start = max(start, right)
-        if start < x2:
-            pieces.append((start, low, x2, high))
-    return pieces
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
-    parser.add_argument("--spacing", type=float, default=0.036)
+    parser.add_argument("--band", type=float, default=1.0, help="depth of the band of exact shapes, um")
     args = parser.parse_args()
 
     text = open(args.lef).read()
-    if "  OBS" not in text:
-        sys.exit("%s: no OBS section" % args.lef)
+    size = re.search(r"SIZE (\S+) BY (\S+) ;", text)
+    if "  OBS" not in text or not size:
+        sys.exit("%s: no OBS section or no SIZE" % args.lef)
+    width, height = float(size.group(1)), float(size.group(2))
 
-    # pin shapes by layer
     pins = {}
     for block in re.finditer(r"  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
+        if block.group(1) in SUPPLIES:
+            continue
         layer = None
         for line in block.group(2).splitlines():
             found = re.match(r"\s+LAYER (\S+) ;", line)
@@ -59,39 +46,30 @@ def main():
             elif line.strip().startswith("RECT") and layer:
                 pins.setdefault(layer, []).append(parse_rect(line))
     if not pins:
-        sys.exit("%s: no pin shapes" % args.lef)
+        sys.exit("%s: no signal pin shapes" % args.lef)
+
+    def in_band(box):
+        return box[3] <= args.band or box[1] >= height - args.band or \
+            box[2] <= args.band or box[0] >= width - args.band
 
     start = text.index("  OBS")
     end = text.index("  END", start)
-    body = text[start:end].splitlines()
-    out = [body[0]]
+    kept = []
     layer = None
-    cut = 0
-    for line in body[1:]:
+    dropped = 0
+    for line in text[start:end].splitlines():
         found = re.match(r"\s+LAYER (\S+) ;", line)
         if found:
             layer = found.group(1)
-            out.append(line)
-            continue
-        if not line.strip().startswith("RECT") or layer not in pins:
-            out.append(line)
-            continue
-        box = parse_rect(line)
-        holes = []
-        for px1, py1, px2, py2 in pins[layer]:
-            hole = (px1 - args.spacing, py1 - args.spacing, px2 + args.spacing, py2 + args.spacing)
-            if hole[0] < box[2] and hole[2] > box[0] and hole[1] < box[3] and hole[3] > box[1]:
-                holes.append((max(hole[0], box[0]), max(hole[1], box[1]), min(hole[2], box[2]), min(hole[3], box[3])))
-        if not holes:
-            out.append(line)
-            continue
-        cut += len(holes)
-        for piece in subtract(box, holes):
-            out.append("     RECT  %.4f %.4f %.4f %.4f ;" % piece)
+        elif line.strip().startswith("RECT") and layer in pins:
+            box = parse_rect(line)
+            if in_band(box) and any(overlaps(box, pin) for pin in pins[layer]):
+                dropped += 1
+                continue
+        kept.append(line)
 
-    text = text[:start] + "\n".join(out) + "\n" + text[end:]
-    open(args.lef, "w").write(text)
-    print("%s: %d pin cutouts on %s" % (args.lef, cut, " ".join(sorted(pins))))
+    open(args.lef, "w").write(text[:start] + "\n".join(kept) + "\n" + text[end:])
+    print("%s: %d obstruction shapes on signal pins dropped, on %s" % (args.lef, dropped, " ".join(sorted(pins))))
 
 
 if __name__ == "__main__":

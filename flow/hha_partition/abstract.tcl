@@ -26,6 +26,8 @@ report_clock_latency > $dir/latency_$corner.rpt
 report_check_types -max_slew -violators > $dir/slew_$corner.rpt
 
 write_timing_model -library_name ${level}_$corner $dir/${level}_$corner.lib
+# The abstract keeps the real shapes within 1 um of the edges, so the top reaches the pins
+# beside the partition's own wires and straps, and blocks the rest of each layer.
 if {$role eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $dir/$level.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $dir/$level.lef
 }
