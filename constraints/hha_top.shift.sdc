@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Shift runs with both resets released. With the synchronizers bypassed, rst_n would
+# reach each tready gate and the output stage in the same cycle, port to port.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
+
 # On-chip variation, 10% on the register files, which have a typical view only
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

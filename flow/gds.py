@@ -22,10 +22,12 @@ layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top_index = layout.cell(TOP).cell_index()
 
-# Cells come from their own layouts, not from the LEF's shapes
+# Cells come from their own layouts, not from the LEF's shapes. A block's LEF cell is not
+# a ghost cell as the kit's are, so each is made one, or its GDS would be skipped.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
 # A cell that an earlier file gave its layout keeps it: the partition's GDS holds the
 # kit's cells too.
 reading = pya.LoadLayoutOptions()

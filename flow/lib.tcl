@@ -29,6 +29,13 @@ proc read_constraints {period_ps {sdc ""}} {
     set sdc $::sdc
   }
   set ::env(HHA_CORE_PERIOD_PS) $period_ps
+  # Constraints of the mode read before would stay: its exceptions go first, as all of
+  # ours start or end at ports or clocks.
+  if {[llength [all_clocks]] > 0} {
+    foreach side {-from -to} objects [list [concat [all_inputs] [all_clocks]] [concat [all_outputs] [all_clocks]]] {
+      unset_path_exceptions $side $objects
+    }
+  }
   read_sdc $sdc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -935,9 +942,19 @@ proc write_flow_checks {file modes} {
     read_constraints $::core_period [dict get [list func $::sdc shift $::shift_sdc] $mode]
     check_setup -verbose -unconstrained_endpoints > $dir/unconstrained_$mode.rpt
     set channel [open $dir/unconstrained_$mode.rpt r]
-    set count 0
-    regexp {There (?:is|are) (\d+) unconstrained} [read $channel] -> count
+    set report [read $channel]
     close $channel
+    set count 0
+    regexp {There (?:is|are) (\d+) unconstrained} $report -> count
+    # An input port that drives nothing (paddr[1:0] of word addresses) is no endpoint.
+    foreach line [split $report \n] {
+      set name [string trim $line]
+      set port [$block findBTerm $name]
+      if {[string match "  *" $line] && $port ne "NULL" && [$port getIoType] eq "INPUT" && \
+          [llength [[$port getNet] getITerms]] == 0} {
+        incr count -1
+      }
+    }
     dict set unconstrained $mode $count
   }
   read_constraints $::core_period
