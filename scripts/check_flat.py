@@ -85,22 +85,24 @@ def tool_message(line):
 
 
 def parse_design(lines, report):
-    design = {"blocks": {}, "clocks": {}}
+    design = {"blocks": {}, "clocks": {}, "references": {}}
     for line in lines:
         if not line.strip():
             continue
         words = line.split()
         if words[0] in ("top", "corner", "sdc") and len(words) == 2:
             design[words[0]] = words[1]
-        elif words[0] == "cells" and len(words) == 2 and words[1].isdigit():
-            design["cells"] = int(words[1])
+        elif words[0] in ("cells", "fillers_and_taps") and len(words) == 2 and words[1].isdigit():
+            design[words[0]] = int(words[1])
+        elif words[0] == "reference" and len(words) == 5 and words[3] == "mean_ps" and re.fullmatch(NUMBER, words[4]):
+            design["references"][words[1]] = {"pin": words[2], "mean_ps": float(words[4])}
         elif words[0] == "block" and len(words) == 3 and words[2].isdigit():
             design["blocks"][words[1]] = int(words[2])
         elif words[0] == "clock" and len(words) == 4 and words[2] == "period_ps" and re.fullmatch(NUMBER, words[3]):
             design["clocks"][words[1]] = float(words[3])
         else:
             raise unreadable(report, "design", line)
-    for key in ("top", "corner", "sdc", "cells"):
+    for key in ("top", "corner", "sdc", "cells", "fillers_and_taps"):
         if key not in design:
             raise CannotRun(f"{report}: design section names no {key}")
     if not design["clocks"]:
@@ -371,7 +373,8 @@ def summary_lines(result):
     for session in list(result["sessions"].values())[:1]:
         design = session["design"]
         blocks = ", ".join(f"{name} {count}" for name, count in design["blocks"].items())
-        lines.append(f"{design['top']}: {design['cells']} cells" + (f" ({blocks})" if blocks else ""))
+        lines.append(f"{design['top']}: {design['cells']} cells and {design['fillers_and_taps']} fillers and taps"
+                     + (f" (in {blocks})" if blocks else ""))
     for key, session in result["sessions"].items():
         timing = session["timing"]
         lines.append(f"{key:12} setup WNS {timing['setup']['wns_ps']:9.2f} ps TNS {timing['setup']['tns_ps']:11.2f} ps"

@@ -36,7 +36,12 @@ foreach inst $::env(FLAT_INSTANCES) {
   dict set block_cells $inst 0
 }
 set cells 0
+set physical 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+    incr physical
+    continue
+  }
   incr cells
   set head [lindex [split [$inst getName] /] 0]
   if {[dict exists $block_cells $head]} {
@@ -99,11 +104,25 @@ puts $channel "top $::env(FLAT_TOP)"
 puts $channel "corner $corner"
 puts $channel "sdc $::env(FLAT_SDC)"
 puts $channel "cells $cells"
+puts $channel "fillers_and_taps $physical"
 dict for {inst count} $block_cells {
   puts $channel "block $inst $count"
 }
 foreach clock [all_clocks] {
   puts $channel [format "clock %s period_ps %.3f" [get_name $clock] [get_property $clock period]]
+}
+
+# The port budgets are set against the register nearest the clock's mean arrival, which
+# here is taken over the partitions' registers as well, so the pin is written down.
+foreach clock [all_clocks] {
+  if {[info commands at_mean_arrival] ne "" && [info commands mean_clock_arrival] ne ""} {
+    set words [at_mean_arrival [get_name $clock]]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at >= 0} {
+      puts $channel [format "reference %s %s mean_ps %.2f" [get_name $clock] \
+        [get_full_name [lindex $words $at+1]] [mean_clock_arrival [get_name $clock]]]
+    }
+  }
 }
 
 puts $channel "== annotation"
