@@ -181,6 +181,12 @@ $(TOP)/final/hha_top.gds: $(TOP)/final/hha_top.def $(PART)/final/hha_partition.g
 	$(call stream,hha_top,$<,$(LEFS) $(PART)/abstract/hha_partition.lef,\
 	  $(PART)/final/hha_partition.gds $(CELL_GDS),fakeregfile_.*,$@)
 
+# Routed timing of each level at the B0 period (0.8 ns), for sizing the ECO
+.PHONY: b0-timing
+b0-timing: $(PART)/final/timing_800.txt $(TOP)/final/timing_800.txt
+$(BUILD)/%/final/timing_800.txt: $(BUILD)/%/final/checks.json flow/b0_timing.tcl
+	FLOW_LEVEL=$* $(call pnr,flow/b0_timing.tcl,$(@D)/b0_timing.log)
+
 # pictures of the routed levels
 pictures: $(PART)/final/hha_partition.png $(TOP)/final/hha_top.png
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl

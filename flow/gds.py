@@ -22,6 +22,25 @@ layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top_index = layout.cell(TOP).cell_index()
 
+# A block's LEF holds no drawn shapes, so the reader places a flipped block as if it had
+# no size. Each placement of a block is moved so that its outline's lower left corner
+# lies where the DEF puts it.
+sizes = {}
+for path in LEF_FILES:
+    for name, width, height in re.findall(r"MACRO (\S+).*?SIZE (\S+) BY (\S+) ;", open(path).read(), re.S):
+        sizes[name] = (float(width), float(height))
+blocks = [c for c in layout.each_cell()
+          if c.cell_index() != top_index and c.is_empty() and not c.is_ghost_cell() and c.name in sizes]
+for block in blocks:
+    width, height = sizes[block.name]
+    outline = pya.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
+    for instance in layout.cell(TOP).each_inst():
+        if instance.cell_index != block.cell_index():
+            continue
+        trans = instance.trans
+        turned = pya.Trans(trans.rot, trans.is_mirror(), 0, 0) * outline
+        instance.trans = pya.Trans(trans.rot, trans.is_mirror(), trans.disp - turned.p1)
+
 # Cells come from their own layouts, not from the LEF's shapes. A block's LEF cell is not
 # a ghost cell as the kit's are, so each is made one, or its GDS would be skipped.
 for cell in layout.each_cell():
