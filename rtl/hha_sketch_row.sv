@@ -151,12 +151,28 @@ module hha_sketch_row (
   end
 
   // assertions
+  // The checks wait for four cycles of reset, since a random start leaves the registers
+  // here inconsistent until the reset stages reach them, and can give a reset stage
+  // that is low for a cycle or two before the real reset arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       checking;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= checking ? reset_cycles : '0;
+    end else if (!checking) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+  end
+
+  assign checking = reset_cycles[2];
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (read_enable[b] || write_enable[b])
+      if (checking && (read_enable[b] || write_enable[b]))
         assert (bank_enable[b]) else $error("bank %0d accessed without a clock pulse", b);
     end
-    if (clearing)
+    if (checking && clearing)
       assert (!s1_valid && !s3_valid) else $error("tuple in the sketch during a clear");
   end
 

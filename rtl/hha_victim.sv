@@ -102,9 +102,25 @@ module hha_victim #(
   end
 
   // assertions
+  // The checks wait for four cycles of reset, since a random start leaves the registers
+  // here inconsistent until the reset stages reach them, and can give a reset stage
+  // that is low for a cycle or two before the real reset arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       checking;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= checking ? reset_cycles : '0;
+    end else if (!checking) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+  end
+
+  assign checking = reset_cycles[2];
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 64; b++) begin
-      assert (!(rst_n && !clear && leave[b] && !arrive[b] && occupancy[b] == '0)) else $error("occupancy of bucket %0d below zero", b);
+      assert (!(checking && rst_n && !clear && leave[b] && !arrive[b] && occupancy[b] == '0)) else $error("occupancy of bucket %0d below zero", b);
     end
   end
 
@@ -292,7 +308,7 @@ module hha_victim #(
 
   // assertions
   always_ff @(posedge clk) begin
-    assert (!(rst_n && victim_found && (victim & entry_busy) != '0)) else $error("victim has an update in flight");
+    assert (!(checking && rst_n && victim_found && (victim & entry_busy) != '0)) else $error("victim has an update in flight");
   end
 
 endmodule
