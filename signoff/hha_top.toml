@@ -47,3 +47,9 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through their own synchronizers"
+
+# APB inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are whole words, so the byte address is not decoded; an access starts when psel is seen in the idle state, which is its setup phase, and the slave's own state follows the access phase"
