@@ -53,15 +53,21 @@ set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan pins, quiet in functional mode but still timed; chains 212 to 215 are on apb_clk
-set core_scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# A port keeps the first clock that its delay names, so each scan port is given one clock.
+set core_scan_inputs [get_ports {scan_en test_mode}]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 212} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set apb_scan_inputs [get_ports {scan_in[212] scan_in[213] scan_in[214] scan_in[215]}]
 set apb_scan_outputs [get_ports {scan_out[212] scan_out[213] scan_out[214] scan_out[215]}]
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_input_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_scan_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_scan_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_scan_outputs
 

@@ -34,12 +34,22 @@ set apb_outside [at_mean_arrival apb_clk]
 # Every port at half the shift period, APB pins and chains 212 to 215 on apb_clk
 set apb_inputs [get_ports {presetn paddr* psel penable pwrite pwdata* pstrb* scan_in[212] scan_in[213] scan_in[214] scan_in[215]}]
 set apb_outputs [get_ports {prdata* pready pslverr irq scan_out[212] scan_out[213] scan_out[214] scan_out[215]}]
-set_input_delay {*}$core_outside -max [expr {0.50 * $shift_period}] [all_inputs -no_clocks]
-set_input_delay {*}$core_outside -min 0 [all_inputs -no_clocks]
+# A port keeps the first clock that its delay names, so the APB ports are left out here.
+set apb_names [lmap port [concat $apb_inputs $apb_outputs] {get_full_name $port}]
+set core_inputs [lmap port [all_inputs -no_clocks] {
+  if {[get_full_name $port] in $apb_names} continue
+  set port
+}]
+set core_outputs [lmap port [all_outputs] {
+  if {[get_full_name $port] in $apb_names} continue
+  set port
+}]
+set_input_delay {*}$core_outside -max [expr {0.50 * $shift_period}] $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
 set_input_delay {*}$apb_outside -max [expr {0.50 * $shift_period}] $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
-set_output_delay {*}$core_outside -max [expr {0.50 * $shift_period}] [all_outputs]
-set_output_delay {*}$core_outside -min 0 [all_outputs]
+set_output_delay {*}$core_outside -max [expr {0.50 * $shift_period}] $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
 set_output_delay {*}$apb_outside -max [expr {0.50 * $shift_period}] $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
