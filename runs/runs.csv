@@ -13,3 +13,12 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 004,0518b8b,hha_partition,placement,800,-32.6,-464.4,,,,36493,13479,same layout timed at the B0 period
 005,a651309,hha_partition,signoff (routed),833.333,-22.9,-22.9,9.6,0,0,36677,13466,first whole sign-off; 21 checks pass
 006,0f4968d,hha_partition,signoff (routed),833.333,24.4,0.0,9.6,0,0,36677,13466,ctrl inputs at 40%; power 49.3 mW; IR passes
+007,e97ee1f,hha_top,global route,833.333,-36.6,,,79623,,30004,166845,run 003 floorplan on the routed partition's views
+007,439ea79,hha_top,global route,833.333,-54.2,,,69,,30004,,21.6 um row channel and spread merge pins; placed estimate
+008,a94628b,hha_top,global route,833.333,-75.2,-9339.8,24.2,0,,30004,182834,27 um row channel; tuple inputs miss on clock latency
+008,0c433a9,hha_top,detailed route,833.333,15.0,0.0,6.0,0,6572,30004,182834,pin cutouts in the abstract; shorts at partition pins
+008,0f53f52,hha_top,final,833.333,6.1,0.0,0.9,0,0,30004,182834,exact abstract band; clock delay at partition pins
+008,f1c8f88,hha_partition,final,833.333,13.0,0.0,9.7,0,0,36612,13479,routed on spread merge pins
+008,f1c8f88,hha_partition,final,800,-20.3,-116.3,9.7,0,0,36612,13479,same layout timed at the B0 period
+008,f1c8f88,hha_top,final,833.333,3.7,0.0,7.4,0,0,30004,182834,modes read apart; shift with resets released
+008,f1c8f88,hha_top,final,800,-29.7,-1391.3,7.4,0,0,30004,182834,same layout timed at the B0 period

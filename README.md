@@ -11,57 +11,92 @@ under the top (`hha_top`: the merge engine, query control and an APB4
 register port on its own clock).  Revision A0 targets 1.20 GHz and B0
 1.25 GHz by a timing ECO on the frozen A0 netlist.
 
-![Top level placed, run 003](doc/images/hha_top_placed.png)
+![Top level routed, run 008](doc/images/hha_top_routed.png)
 
-The top as placed in run 003: partitions P0 to P3 in the north row, P4 to P7
-mirrored in the south row, the row channel between them, the centre column
-with the merge engine and the 80 x 60 um keep-out at the south edge.
+The top as routed in run 008: partitions P0 to P3 in the north row, P4 to P7
+mirrored in the south row, the 27 um row channel between them with the pair
+and chain adders, the centre column with the merge engine and result FIFO,
+the output stage in the east strip beside P3, and the 80 x 60 um keep-out at
+the south edge.
 
 ## Targets and results
 
-Figures are from the runs named, on commit 0518b8b unless stated.  Nothing
-is signed off yet: the layout stops at placement, and no whole sign-off run
-exists.
+Figures are from the runs named.  Run 008 is the layout of both levels from
+the scripts and constraints of commit f1c8f88, with the GDS merge of c0155ac.
+Run 009 is the sign-off of that layout: the partition whole, on its own
+files, and the top whole and then its timing checks again with the
+constraints of ba2b6ab.  **Nothing is signed off yet**: no level gives
+SIGNOFF PASS, for the reasons under open items.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 tuples a cycle (9.6 G/s at 1.20 GHz) | 8.00 tuples a cycle | bench workload run |
-| Functional bench, both levels | every run passes | 10 of 10 runs pass | `signoff --only bench` |
-| Partition size | about 37,000 cells | 36,493 cells, 8,379 registers (K = 68) | run 003 synthesis |
-| Top size | about 25,000 cells | 30,004 cells, 8,051 registers | run 003 synthesis |
-| Partition utilization | 62% | 62.1% | run 003, floorplan check |
-| Die | rectangle at 1.6:1 | 516.7 x 322.9 um (1.600) | run 003 |
-| Placed WNS, partition, 0.833 ns | within 5% of the period (-42 ps) | +0.8 ps | run 004 |
-| Placed WNS, top, 0.833 ns | within 5% of the period | -11.7 ps | run 003 |
-| Placed WNS at 0.8 ns (B0) | reported | partition -32.6 ps, top -28.4 ps | runs 003 and 004 |
+| Throughput | 8 tuples a cycle (9.6 G/s at 1.20 GHz) | 8.00 tuples a cycle | bench workload run, sign-off `bench` |
+| Functional bench, both levels | every run passes | 11 of 11 runs pass | sign-off `bench`, run 009 |
+| Coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, run 009 |
+| Mutants (partition) | 85% of 30 caught, 70% of 20 in control | 80% (24 of 30), control passes | sign-off `mutants`, run 009 |
+| Mutants (top) | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | mutant runs of the bench commits |
+| Partition size | about 37,000 cells | 36,612 cells synthesized (K = 68) | sign-off `size`, run 009 |
+| Top size | about 25,000 cells | 30,004 cells synthesized | run 008 synthesis |
+| Partition outline | 62% utilization at floorplan | 92.448 x 145.8 um | floorplan, `doc/plan.rst` |
+| Die | rectangle at 1.6:1 | 540.864 x 338.040 um (1.600) | run 008 |
+| Placed WNS, 0.833 ns, before repair | within 5% of the period (-42 ps) | partition -30.2 ps, top -140.2 ps (met from the clock tree stage on: top +21.0 ps) | run 008 placement |
+| Routed setup, A0, SS | no negative slack | partition +13.0 ps, top +3.7 ps | flow final stage, run 008 |
+| Routed hold, FF | no negative slack | partition +9.7 ps, top +7.4 ps | flow final stage, run 008 |
+| Router violations | none | 0 at both levels | run 008 |
+| Partition sign-off at A0 | SIGNOFF PASS | 26 checks pass; mutants and record open | `signoff run`, run 009 |
+| Top sign-off at A0 | SIGNOFF PASS | see run 009 | `signoff run`, run 009 |
+| Flat timing across the hierarchy | no negative slack | -16.2 ps setup SS, -0.7 ps hold FF | `make check-flat`, run 008 |
+| Routed WNS at 0.8 ns (B0) | reported | partition -20.3 ps, top -29.7 ps (TNS -116 and -1,391 ps) | `make b0-timing`, run 008 |
 | Scan chains | at most 400 flops | 350 (partition), 392 (top) | floorplan and scan checks |
 | SLVT share | at most 32% of cells | 0% at both levels | SLVT check |
-| Sign-off at 1.20 GHz (A0) | SIGNOFF PASS at every level | not run | open |
+| Partition power, IR drop | 0.8% of the supply | 49.2 mW, IR passes | sign-off `power`, `ir`, run 009 |
 | Sign-off at 1.25 GHz (B0) | SIGNOFF PASS, 3% ECO limit | not run | open |
-| Static IR drop | 0.8% partition, 1.7% top | not run | open |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its generated
-cases, the whole RTL at full size, the self-checking testbench (all runs pass
-at both levels, with the throughput figure), constraints by mode for both
-levels, synthesis, floorplan, power grid, scan stitching and placement of
-both levels at full size, and the early sign-off of constraints and taps on
-both placed designs.
+Closed: the specification, interface and review table (`doc/`), the
+reference model, the whole RTL at full size, the self-checking testbench with
+coverage, constraints by mode, and the flow of both levels from synthesis to
+GDS with scan, clock trees, routing without violations and positive slack at
+the slow and fast corners.  The partition passes 26 of the sign-off
+command's checks, among them timing, DRC, LVS, IR drop, equivalence, gate
+simulation and crossings.  CI takes both levels through detailed routing,
+runs the function checks with coverage and mutants, equivalence of the last
+netlist of each level, the early sign-off and the project's own checks.
 
-Open: clock trees, routing and GDS, the whole sign-off run at each level,
-equivalence in CI, mutants and coverage in CI, and the B0 ECO.  Every known
-miss is listed in `signoff/pending`, and `runs/` records each run that
-decided something.
+RTL freeze is declared at commit 54178cb, the last RTL change (checks that
+wait for a reset, with no effect on the netlist).  The outlines at 62%
+partition utilization are in `doc/plan.rst` under Floorplan.  Later RTL
+changes need a reason from a report, a review or a failing test.
+
+Open, each with its figure in `signoff/pending`:
+
+- Mutants at both levels: the survivors need entry counts of 2^16 and more,
+  65,534 beats on one channel or a saturated counter, which the bench's
+  40 s cannot reach, and one survivor relabels a hash row, which no port
+  shows.
+- The record of a passing whole run (`runs/signoff.csv`), written by the
+  first run that passes.
+- The top's whole sign-off and flat timing: see run 009 for what failed.
+- The top's placement, before any repair, misses the -42 ps goal by 98 ps
+  since the die grew to 540.9 x 338.0 um; the clock tree stage repairs it.
+- The B0 ECO has not started.
+
+`runs/` keeps the run table and a record of each run that decided something.
 
 ## Building and checking
 
-`make` builds both levels from the committed files into `build/`.  `make ci`
-is the test command: it runs the reference model's tests, the function checks
-of the sign-off command at each level, the flow at full size, the early
-sign-off on each placed design, and the project's own scan, reset and SLVT
-checks, and ends with a pass and fail count.  `.ci/run` installs what these
-use and runs `make ci`.
+`make` builds both levels from the committed files into `build/`, with the
+hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) in
+`build/handoff/`.  `make ci` is the test command: it runs the reference
+model's tests, the function checks of the sign-off command at each level with
+coverage and mutants, the flow of both levels through detailed routing with
+its final checks, equivalence of each level's last netlist with the RTL, the
+early sign-off on each placed design and the project's own scan, reset and
+SLVT checks, and ends with a pass and fail count.  `.ci/run` installs what
+these use and runs `make ci`.  `make signoff` rebuilds every level to GDS,
+runs the sign-off command whole on each and then the project's own checks and
+flat timing (`make check-flat`).
 
 The flow needs the sign-off command `signoff`, which judges every level, and
 the tools listed in `tools/README.rst` (synthesis, place and route, simulation
