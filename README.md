@@ -39,7 +39,7 @@ SIGNOFF PASS, for the reasons under open items.
 | Top size | about 25,000 cells | 30,004 cells synthesized | run 008 synthesis |
 | Partition outline | 62% utilization at floorplan | 92.448 x 145.8 um | floorplan, `doc/plan.rst` |
 | Die | rectangle at 1.6:1 | 540.864 x 338.040 um (1.600) | run 008 |
-| Placed WNS, 0.833 ns, before repair | within 5% of the period (-42 ps) | partition -30.2 ps, top -140.2 ps (met from the clock tree stage on: top +21.0 ps) | run 008 placement |
+| Placed WNS, 0.833 ns, before repair | within 5% of the period (-42 ps) | partition -30.2 ps, top -140.2 ps (met from the clock tree stage on: top +2.5 ps after the tree, +4.8 ps after global route) | run 008 placement |
 | Routed setup, A0, SS | no negative slack | partition +13.0 ps, top +3.7 ps | flow final stage, run 008 |
 | Routed hold, FF | no negative slack | partition +9.7 ps, top +7.4 ps | flow final stage, run 008 |
 | Router violations | none | 0 at both levels | run 008 |
