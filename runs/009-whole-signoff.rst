@@ -58,5 +58,10 @@ The first whole run of the top found four faults of the project's own.
        one, and a port keeps the first.  Each port now gets one clock
        (ba2b6ab); the timing checks ran again below.
 
+Run again with those constraints, the crossing check found 166 crossings
+between the APB registers and the core with no entry.  Entries for the
+toggle synchronizers, the APB reset state and the held configuration fields
+are now in the configuration (3d703ec), not yet run again.
+
 The layout itself was not rebuilt with the new constraints, which change only
 the delays of the four APB-clock scan ports and the APB ports in shift mode.

@@ -77,7 +77,10 @@ Open, each with its figure in `signoff/pending`:
   shows.
 - The record of a passing whole run (`runs/signoff.csv`), written by the
   first run that passes.
-- The top's whole sign-off and flat timing: see run 009 for what failed.
+- The top's whole sign-off (run 009): LVS found 13 shorts not yet located;
+  gate simulation, the crossing entries and the constraints have been fixed
+  and not run again; the timing checks were still running at the last
+  commit.  Flat timing misses by -16.2 ps setup and -0.7 ps hold.
 - The top's placement, before any repair, misses the -42 ps goal by 98 ps
   since the die grew to 540.9 x 338.0 um; the clock tree stage repairs it.
 - The B0 ECO has not started.
