@@ -4,5 +4,9 @@ foreach lef [concat $::env(LEFS) $::env(FLOW_BLOCK_LEFS)] {
 }
 read_def $::env(FLOW_DEF)
 
-save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+set width 1600
+if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
+  set width $::env(FLOW_PICTURE_WIDTH)
+}
+save_image -width $width -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   $::env(FLOW_PICTURE)

@@ -30,7 +30,10 @@ which no port shows.  The bench's 40 s cannot reach those counts: a test of
 Top
 ---
 
-The first whole run of the top found four faults of the project's own.
+The first whole run of the top passed lock, size, design, equivalence, the
+RTL comparison, bench, coverage, placement, grid, macros and routing, and
+found four faults of the project's own.  It was stopped before DRC, to give
+the machine to a clean-clone CI run, so DRC, goals and levels have no result.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +62,8 @@ The first whole run of the top found four faults of the project's own.
        (ba2b6ab); the timing checks ran again below.
 
 Run again with those constraints, the crossing check found 166 crossings
-between the APB registers and the core with no entry.  Entries for the
+between the APB registers and the core with no entry.  The timing checks of that
+second run had not finished when it was stopped for the same reason.  Entries for the
 toggle synchronizers, the APB reset state and the held configuration fields
 are now in the configuration (3d703ec), not yet run again.
 

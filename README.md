@@ -44,7 +44,7 @@ SIGNOFF PASS, for the reasons under open items.
 | Routed hold, FF | no negative slack | partition +9.7 ps, top +7.4 ps | flow final stage, run 008 |
 | Router violations | none | 0 at both levels | run 008 |
 | Partition sign-off at A0 | SIGNOFF PASS | 26 checks pass; mutants and record open | `signoff run`, run 009 |
-| Top sign-off at A0 | SIGNOFF PASS | see run 009 | `signoff run`, run 009 |
+| Top sign-off at A0 | SIGNOFF PASS | 11 checks pass; structure, gatesim and LVS fail, timing, power, IR and crossings could not run, DRC not reached | `signoff run`, run 009 |
 | Flat timing across the hierarchy | no negative slack | -16.2 ps setup SS, -0.7 ps hold FF | `make check-flat`, run 008 |
 | Routed WNS at 0.8 ns (B0) | reported | partition -20.3 ps, top -29.7 ps (TNS -116 and -1,391 ps) | `make b0-timing`, run 008 |
 | Scan chains | at most 400 flops | 350 (partition), 392 (top) | floorplan and scan checks |
@@ -77,15 +77,19 @@ Open, each with its figure in `signoff/pending`:
   shows.
 - The record of a passing whole run (`runs/signoff.csv`), written by the
   first run that passes.
-- The top's whole sign-off (run 009): LVS found 13 shorts not yet located;
-  gate simulation, the crossing entries and the constraints have been fixed
-  and not run again; the timing checks were still running at the last
-  commit.  Flat timing misses by -16.2 ps setup and -0.7 ps hold.
+- The top's whole sign-off (run 009): LVS found 13 shorts not yet located.
+  Gate simulation, the unread APB inputs and the crossing entries have been
+  fixed and not run again.  Timing, power, IR drop and crossings could not
+  run on the functional SDC (fixed in ba2b6ab), and the run was stopped
+  before DRC.  Flat timing misses by -16.2 ps setup and -0.7 ps hold.
 - The top's placement, before any repair, misses the -42 ps goal by 98 ps
   since the die grew to 540.9 x 338.0 um; the clock tree stage repairs it.
 - The B0 ECO has not started.
 
-`runs/` keeps the run table and a record of each run that decided something.
+`runs/` keeps the run table and a record of each run that decided something,
+with the report lines.  The pictures in `doc/images/` are copies of what
+`make pictures` draws from each level's DEF (the routed partition at
+`FLOW_PICTURE_WIDTH=700`).
 
 ## Building and checking
 
