@@ -44,7 +44,7 @@ SIGNOFF PASS, for the reasons under open items.
 | Routed hold, FF | no negative slack | partition +9.7 ps, top +7.4 ps | flow final stage, run 008 |
 | Router violations | none | 0 at both levels | run 008 |
 | Partition sign-off at A0 | SIGNOFF PASS | 26 checks pass; mutants and record open | `signoff run`, run 009 |
-| Top sign-off at A0 | SIGNOFF PASS | 11 checks pass; structure, gatesim and LVS fail, timing, power, IR and crossings could not run, DRC not reached | `signoff run`, run 009 |
+| Top sign-off at A0 | SIGNOFF PASS | 11 checks pass; structure (passes with the allow entry), gatesim and LVS fail, timing, power, IR and crossings could not run, DRC not reached | `signoff run`, run 009 |
 | Flat timing across the hierarchy | no negative slack | -16.2 ps setup SS, -0.7 ps hold FF | `make check-flat`, run 008 |
 | Routed WNS at 0.8 ns (B0) | reported | partition -20.3 ps, top -29.7 ps (TNS -116 and -1,391 ps) | `make b0-timing`, run 008 |
 | Scan chains | at most 400 flops | 350 (partition), 392 (top) | floorplan and scan checks |
