@@ -101,7 +101,9 @@ coverage and mutants, the flow of both levels through detailed routing with
 its final checks, equivalence of each level's last netlist with the RTL, the
 early sign-off on each placed design and the project's own scan, reset and
 SLVT checks, and ends with a pass and fail count.  `.ci/run` installs what
-these use and runs `make ci`.  `make signoff` rebuilds every level to GDS,
+these use and runs `make ci`.  On commit 6f6cf60, `.ci/run` from a clean clone
+with an empty HOME passed all six steps in 54 minutes, and its layout of both
+levels gave the same final slack as run 008.  `make signoff` rebuilds every level to GDS,
 runs the sign-off command whole on each and then the project's own checks and
 flat timing (`make check-flat`).
 
