@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen at RTL freeze: 92.448 x 145.8 um, 62% utilization at floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 13479.0

@@ -77,3 +77,8 @@ min = 8.0
 figure = "tuple_rate_gps"
 value = "bench_tuples_per_cycle / period_ns"
 min = 9.6
+
+# Outline frozen at RTL freeze: 540.864 x 338.040 um, 1.6:1 over the partitions' outlines
+[[goal]]
+figure = "die_area_um2"
+max = 182834.0
