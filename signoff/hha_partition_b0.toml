@@ -24,6 +24,12 @@ modes = ["func"]
 period_ns = 0.8
 uncertainty_ns = [0.008, 0.025]
 
+# The locked 0.833 ns entry binds ahead of the one above, so the period that the
+# constraints give is held here instead.
+[[goal]]
+figure = "period_ns"
+max = 0.8
+
 # Port budgets of the partition, derived in the specification's timing budgets
 [[timing.port]]
 name = ["tuple_*"]

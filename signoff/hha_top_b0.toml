@@ -48,6 +48,17 @@ modes = ["func"]
 period_ns = 0.8
 uncertainty_ns = [0.008, 0.025]
 
+# The locked 0.833 ns entry binds ahead of the one above, so the period that the
+# constraints give is held here instead, with the throughput of 10 G tuples/s that
+# it buys. The locked limits compute tuple_rate_gps.
+[[goal]]
+figure = "period_ns"
+max = 0.8
+
+[[goal]]
+figure = "tuple_rate_gps"
+min = 10.0
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
