@@ -59,3 +59,30 @@ equiv-partition:
 # The partitions are black boxes here, compared at their pins, as they are proved on their own.
 equiv-top:
 	$(call equiv_level,hha_top,$(TOP_FILES),$(TOP_SDC),hha_partition,$(TOP_KEEP),clk pclk)
+
+# Each B0 round's netlist against the frozen A0 netlist of its level, register by register,
+# in $(BUILD)/b0/equiv_a0/LEVEL/roundN. The round netlists come from eco.mk.
+EQUIV_A0_DIR = $(BUILD)/b0/equiv_a0
+
+# $(call equiv_frozen,level,round,clocks,black boxes as MODULE=NETLIST)
+define equiv_frozen
+@rm -rf $(EQUIV_A0_DIR)/$(1)/round$(2)
+@mkdir -p $(EQUIV_A0_DIR)/$(1)/round$(2)
+@$(EQUIV_JOB) pair --level $(1) --dir $(EQUIV_A0_DIR)/$(1)/round$(2) \
+  --golden $(BUILD)/$(1)/final/$(1).v --candidate $(B0)/$(1)/round$(2)/$(1).v \
+  --lib $(B0_SLOW_LIBS) $(MACRO_LIBS) --clock $(3) $(if $(4),--box $(4)) \
+  --threads $(THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY)
+@cd $$(realpath $(EQUIV_A0_DIR)/$(1)/round$(2)) && { timeout -k 30 $(EQUIV_TIMEOUT) $(EQUIV) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit_code; }
+@$(EQUIV_JOB) result --level $(1) --dir $(EQUIV_A0_DIR)/$(1)/round$(2)
+
+endef
+
+.PHONY: b0-equiv-a0 b0-equiv-a0-partition b0-equiv-a0-top
+b0-equiv-a0: b0-equiv-a0-partition b0-equiv-a0-top
+
+b0-equiv-a0-partition: b0-partition
+	$(foreach round,$(shell seq $(B0_ROUNDS_hha_partition)),$(call equiv_frozen,hha_partition,$(round),clk))
+
+# The partition is a black box with the ports of its A0 netlist, which B0 keeps.
+b0-equiv-a0-top: b0-top
+	$(foreach round,$(shell seq $(B0_ROUNDS_hha_top)),$(call equiv_frozen,hha_top,$(round),clk pclk,hha_partition=$(PART)/final/hha_partition.v))

@@ -103,6 +103,69 @@ def write(args):
         job.write("\n".join(lines) + "\n")
 
 
+def box_stub(netlist, module):
+    with open(netlist) as source:
+        text = source.read()
+    header = re.search(r"\bmodule\s+" + re.escape(module) + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        sys.exit(f"equiv: no module {module} in {netlist}")
+    lines = ["(* blackbox *)", f"module {module}({header.group(1).strip()});"]
+    for line in text[header.end():].splitlines():
+        line = line.strip()
+        if not line:
+            continue
+        if not re.match(r"(input|output|inout)\b", line):
+            break
+        lines.append("  " + line)
+    if len(lines) == 2:
+        sys.exit(f"equiv: {module} in {netlist} declares no ports")
+    return "\n".join(lines + ["endmodule", ""])
+
+
+def pair(args):
+    # Both netlists are copied into the job's folder, which the checker reads by
+    # relative paths, since it refuses paths through the build link.
+    inputs = os.path.join(args.dir, "in")
+    os.makedirs(inputs, exist_ok=True)
+    for name, netlist in (("golden.v", args.golden), ("candidate.v", args.candidate)):
+        if not os.path.isfile(netlist):
+            sys.exit(f"equiv: no netlist {netlist}")
+        with open(netlist) as source, open(os.path.join(inputs, name), "w") as copy:
+            copy.write(source.read())
+    print(f"equiv: {args.level} {args.candidate} against {args.golden}")
+
+    golden = ["in/golden.v"]
+    candidate = ["in/candidate.v"]
+    if args.box:
+        with open(os.path.join(inputs, "boxes.v"), "w") as boxes:
+            for entry in args.box:
+                module, netlist = entry.split("=", 1)
+                boxes.write(box_stub(netlist, module))
+        golden.append("in/boxes.v")
+        candidate.append("in/boxes.v")
+
+    # Registers are paired one to one, as the ECO keeps every register and its name.
+    # Nothing is held and no port is removed, so the scan chains are proved too.
+    lines = [
+        "input_paths:",
+        f"  - {quoted(golden)}",
+        f"  - {quoted(candidate)}",
+        f"verilog_design1_top: '{args.level}'",
+        f"verilog_design2_top: '{args.level}'",
+        f"liberty_files: {quoted(args.lib)}",
+        "registers: paired",
+        f"clock: {quoted(args.clock)}",
+        f"ignored_cells: {quoted(PHYSICAL_CELLS)}",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        f"budget_rss_gb: {args.memory}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    with open(os.path.join(args.dir, "job.yaml"), "w") as job:
+        job.write("\n".join(lines) + "\n")
+
+
 def result(args):
     with open(os.path.join(args.dir, "exit_code")) as status:
         code = int(status.read().strip() or -1)
@@ -148,6 +211,18 @@ def main():
     job.add_argument("--wall", type=int, default=1200)
     job.add_argument("--memory", type=int, default=16)
 
+    paired = commands.add_parser("pair", help="job of two netlists of one level, register by register")
+    paired.add_argument("--level", required=True)
+    paired.add_argument("--dir", required=True)
+    paired.add_argument("--golden", required=True)
+    paired.add_argument("--candidate", required=True)
+    paired.add_argument("--lib", nargs="+", required=True)
+    paired.add_argument("--clock", nargs="+", required=True)
+    paired.add_argument("--box", nargs="*", default=[], help="MODULE=NETLIST, a black box with that netlist's ports")
+    paired.add_argument("--threads", type=int, default=4)
+    paired.add_argument("--wall", type=int, default=1200)
+    paired.add_argument("--memory", type=int, default=16)
+
     verdict = commands.add_parser("result", help="verdict of a finished job")
     verdict.add_argument("--level", required=True)
     verdict.add_argument("--dir", required=True)
@@ -155,6 +230,9 @@ def main():
     args = parser.parse_args()
     if args.command == "write":
         write(args)
+        return 0
+    if args.command == "pair":
+        pair(args)
         return 0
     return result(args)
 
