@@ -95,11 +95,22 @@ b0-slvt-top: $(B0_TOP)/hha_top.v
 	$(PYTHON) scripts/check_slvt.py --limit $(SLVT_LIMIT) --netlist hha_top=$< \
 	  --macro hha_partition --macro fakeregfile_128x64 --macro fakeregfile_64x64
 
+# Every round of both levels against A0, in one table: timing, instances touched over all
+# rounds together and the SLVT share
+B0_CHANGE_LIMIT := 0.03
+b0_round_dirs = $(foreach round,$(shell seq $(B0_ROUNDS_$(1))),$(B0)/$(1)/round$(round))
+
+.PHONY: b0-rounds
+b0-rounds: $(B0_PART)/report.txt $(B0_TOP)/report.txt
+	$(PYTHON) scripts/b0_rounds.py --change-limit $(B0_CHANGE_LIMIT) --slvt-limit $(SLVT_LIMIT) \
+	  --level hha_partition $(PART)/final/hha_partition.v $(call b0_round_dirs,hha_partition) \
+	  --level hha_top $(TOP)/final/hha_top.v $(call b0_round_dirs,hha_top) --out $(B0)/rounds.csv
+
 .PHONY: b0 b0-partition b0-views-partition b0-gds-partition b0-top b0-gds-top
 b0-partition: $(B0_PART)/report.txt
 b0-views-partition: $(B0_VIEWS)
 b0-gds-partition: $(B0_PART)/hha_partition.gds
 b0-top: $(B0_TOP)/report.txt
 b0-gds-top: $(B0_TOP)/hha_top.gds
-b0: b0-partition b0-views-partition b0-gds-partition b0-equiv-partition b0-slvt-partition \
-  b0-top b0-gds-top b0-equiv-top b0-slvt-top
+b0: b0-partition b0-views-partition b0-gds-partition b0-equiv-partition b0-equiv-a0-partition \
+  b0-slvt-partition b0-top b0-gds-top b0-equiv-top b0-equiv-a0-top b0-slvt-top b0-rounds
