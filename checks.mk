@@ -2,26 +2,27 @@
 
 include tools/xcheck.mk
 
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CHECK_PYTHON ?= python3
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS ?= models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 
 # netlists of both levels: synthesized, and scan-stitched after placement
-PART_SYNTH_NETLIST ?= build/hha_partition/synth/hha_partition.v
-TOP_SYNTH_NETLIST ?= build/hha_top/synth/hha_top.v
-PART_PLACED_NETLIST ?= build/hha_partition/place/place.v
-TOP_PLACED_NETLIST ?= build/hha_top/place/place.v
+PART_SYNTH_NETLIST ?= $(BUILD)/hha_partition/synth/hha_partition.v
+TOP_SYNTH_NETLIST ?= $(BUILD)/hha_top/synth/hha_top.v
+PART_PLACED_NETLIST ?= $(BUILD)/hha_partition/place/place.v
+TOP_PLACED_NETLIST ?= $(BUILD)/hha_top/place/place.v
 
 SCAN_MAX_LENGTH := 400
 SLVT_LIMIT := 0.32
 
 .PHONY: check-own check-scan check-scan-partition check-scan-top check-scan-top-quick check-xprop \
-  check-xprop-rtl check-xprop-partition check-xprop-top check-xprop-placed check-slvt
+  check-xprop-rtl check-xprop-partition check-xprop-top check-xprop-placed check-slvt check-b0 \
+  check-scan-b0-partition check-scan-b0-top check-scan-b0-top-quick check-xprop-b0-partition check-xprop-b0-top
 
 # every check runs, whichever fails
 check-own:
-	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) check-scan check-xprop check-slvt
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) check-scan check-xprop check-slvt check-b0
 
 check-scan: check-scan-partition check-scan-top
 
@@ -73,3 +74,39 @@ check-slvt:
 	$(CHECK_PYTHON) scripts/check_slvt.py --limit $(SLVT_LIMIT) \
 	  --netlist hha_partition=$(PART_PLACED_NETLIST) --netlist hha_top=$(TOP_PLACED_NETLIST) \
 	  --macro hha_partition --macro fakeregfile_128x64 --macro fakeregfile_64x64
+
+# B0: the last ECO round's netlists, which eco.mk makes. Each round only resizes, swaps Vt
+# and buffers, so the chains and the reset values must come through as A0 has them.
+B0_PART_NETLIST = $(B0_PART)/hha_partition.v
+B0_TOP_NETLIST = $(B0_TOP)/hha_top.v
+
+check-b0: check-scan-b0-partition check-scan-b0-top check-xprop-b0-partition
+
+check-scan-b0-partition: b0-partition
+	$(CHECK_PYTHON) scripts/check_scan.py --top hha_partition --netlist $(B0_PART_NETLIST) \
+	  --chains 24 --max-length $(SCAN_MAX_LENGTH) --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/scan/b0_hha_partition
+
+check-scan-b0-top: b0-partition b0-top
+	$(CHECK_PYTHON) scripts/check_scan.py --top hha_top --netlist $(B0_TOP_NETLIST) \
+	  --block hha_partition=$(B0_PART_NETLIST) --timeout 3600 \
+	  --chains 216 --max-length $(SCAN_MAX_LENGTH) --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/scan/b0_hha_top
+
+check-scan-b0-top-quick: b0-partition b0-top
+	$(CHECK_PYTHON) scripts/check_scan.py --top hha_top --netlist $(B0_TOP_NETLIST) \
+	  --block hha_partition=$(B0_PART_NETLIST) --pass-through \
+	  --chains 216 --max-length $(SCAN_MAX_LENGTH) --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/scan/b0_hha_top_quick
+
+# top RTL around the B0 partition
+check-xprop-b0-partition: b0-partition
+	$(XPROP) --name b0_hha_partition --design designs/hha_top.json --netlist $(B0_PART_NETLIST) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/xprop/b0_hha_partition
+
+# Both B0 netlists. As in check-xprop-placed, a chain's last flop drives scan_out in
+# functional mode, and the bench counts a flop without reset there as unknown, so this
+# stays outside check-b0.
+check-xprop-b0-top: b0-partition b0-top
+	$(XPROP) --name b0_hha_top --netlist $(B0_TOP_NETLIST) --netlist $(B0_PART_NETLIST) \
+	  --simulate '$(SIM_GATES)' --out $(CHECKS)/xprop/b0_hha_top
