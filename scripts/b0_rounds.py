@@ -156,10 +156,10 @@ def level_rows(level, a0_netlist, round_dirs, change_limit, slvt_limit):
                         {key: timing[("after", *key)] for key in TIMING}, len(touched), len(a0), slvt, cells))
         if slvt > slvt_limit * cells:
             failures.append(f"{level} round {number}: SLVT {100 * slvt / cells:.2f}% of {cells} cells, "
-                            f"over {100 * slvt_limit:.0f}%")
+                            f"over {100 * slvt_limit:g}%")
     if len(touched) > change_limit * len(a0):
         failures.append(f"{level}: {len(touched)} instances touched over {len(round_dirs)} rounds, "
-                        f"{100 * len(touched) / len(a0):.2f}% of A0's {len(a0)}, over {100 * change_limit:.0f}%")
+                        f"{100 * len(touched) / len(a0):.2f}% of A0's {len(a0)}, over {100 * change_limit:g}%")
     return rows, failures
 
 
