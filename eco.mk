@@ -1,5 +1,9 @@
 # Revision B0: timing ECO rounds on the routed A0 levels, with their views, GDS and checks
 
+# handoff.mk reads this file first, for the B0 files it hands off.
+ifndef eco_mk_read
+eco_mk_read := 1
+
 B0 := $(BUILD)/b0
 B0_PERIOD := 800
 B0_ROUNDS_hha_partition := 1
@@ -114,3 +118,5 @@ b0-top: $(B0_TOP)/report.txt
 b0-gds-top: $(B0_TOP)/hha_top.gds
 b0: b0-partition b0-views-partition b0-gds-partition b0-equiv-partition b0-equiv-a0-partition \
   b0-slvt-partition b0-top b0-gds-top b0-equiv-top b0-equiv-a0-top b0-slvt-top b0-rounds
+
+endif
