@@ -2,13 +2,14 @@ Integration notes
 =================
 
 The heavy-hitter aggregator is delivered as one hard block, ``hha_top``, of
-about 500 x 312 um in ASAP7, with eight placements of the hardened partition
+about 540 x 338 um in ASAP7, with eight placements of the hardened partition
 ``hha_partition`` inside it.  It sits between the eight DDR5 scan engines,
 which feed its tuple ports on the north and south edges, and the result
-writer and the control bus on the east edge.  These notes say what the block
-needs from the chip and what the chip receives.  Ports and registers are in
-the interface specification, and the design, budgets and floorplan in the
-plan.
+writer and the control bus on the east edge.  It comes in two revisions of
+one layout: A0 at 1.20 GHz and B0 at 1.25 GHz.  These notes say what the
+block needs from the chip and what the chip receives.  Ports and registers
+are in the interface specification, and the design, budgets and floorplan in
+the plan.
 
 What the chip provides
 ----------------------
@@ -61,9 +62,11 @@ off at 0.63 V in the slow corner.  Its grid is on M8 and M9, fed from bump
 points over the block, and the partitions connect to it on M6 through M7.
 The static drop budget of 2.5% per rail is used up inside the block (0.8% in a
 partition, 1.7% at the top), so it assumes the nominal supply at its bump
-points.  The 80 register-file macros draw 118.4 mW.  The power of the
-standard cells is reported from the activity of the workload run, and until
-then the block's total is not known.
+points.  Each partition holds ten ``fakeregfile_128x64`` macros, because the
+table of 68 entries takes 128-word payload files too, so the 80 macros draw
+128 mW at the specification's 1.6 mW each.  The power of the standard cells
+comes from the activity of the workload run, with the limits given under
+`Estimates`_.
 
 There is no power gating and no second voltage domain, and every output is
 driven while the block is powered.
@@ -89,8 +92,7 @@ Floorplan and pins
      - North end of the east edge
 
 The scan engines must be placed next to their tuple pins, because the block
-leaves them 40% of the period on the tuple ports.  The result writer may be
-across the die, with 50% of the period.  The APB side has 50% of 10 ns.
+leaves them only 40% of the period on the tuple ports (see `Port budgets`_).
 
 The keep-out of 80 x 60 um at the middle of the south edge is for the chip's
 process monitor and thermal sensor.  The block places no cells in it and
@@ -108,8 +110,10 @@ The block has full scan with 216 chains of at most 400 flops, on
 ``pclk`` and all others by ``clk``, and no chain crosses between them.  The
 tester drives ``scan_en`` for shift and ``test_mode`` for the whole test,
 which opens every clock gate and bypasses the reset synchronizers.  In
-functional mode both must be 0.  The flops of the two reset synchronizers are
-the only ones not on a chain.
+functional mode both must be 0.  The flops of the reset synchronizers are
+the only ones not on a chain.  Note that ``scan_out`` follows the last flop of
+its chain in functional mode too, so it can be unknown after reset and must
+not be used as a control signal.
 
 System rules
 ~~~~~~~~~~~~
@@ -120,98 +124,210 @@ beat with the end marker and ``tlast``.  Software gives consecutive queries
 different tags, so that beats left over in a scan engine after a forced end
 are discarded.
 
+Port budgets
+------------
+
+Port budgets scale with the period, so B0 leaves the chip less time than A0.
+The SDC sets each input and output delay from the mean clock arrival at the
+block's own registers (the ``at_mean_arrival`` procedure), so the chip's
+share starts from the clock edge as those registers see it, not from the
+``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``hha_top`` ports
+     - Outside the block
+     - A0
+     - B0
+   * - ``tupleN_tvalid``, ``tupleN_tdata``, ``tupleN_tlast``, ``tupleN_tready``
+     - 40%
+     - 333.3 ps
+     - 320.0 ps
+   * - ``result_*``
+     - 50%
+     - 416.7 ps
+     - 400.0 ps
+   * - APB port and ``irq``
+     - 50% of 10 ns
+     - 5 ns
+     - 5 ns
+   * - ``scan_en``, ``test_mode``, chains 0 to 211 in ``func``
+     - 50%
+     - 416.7 ps
+     - 400.0 ps
+   * - chains 212 to 215 in ``func``
+     - 50% of 10 ns
+     - 5 ns
+     - 5 ns
+   * - every port in ``shift``
+     - 50% of 10 ns
+     - 5 ns
+     - 5 ns
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
+4 fF in both modes.  The resets have no budget against a clock, because they
+assert asynchronously.  Their delay from the pin is bounded instead, to two
+core periods for ``rst_n`` (it reaches the partitions' tready gates through
+two register stages) and one for ``presetn``.
+
+For a flat timing check at the chip, the partition's own ports carry these
+budgets outside the partition, as its sign-off configurations give them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``hha_partition`` ports
+     - Outside the partition
+     - A0
+     - B0
+   * - ``tuple_*``
+     - 45%
+     - 375.0 ps
+     - 360.0 ps
+   * - ``rst_n``, ``ctrl_*``
+     - 40%
+     - 333.3 ps
+     - 320.0 ps
+   * - ``walk_*``, ``probe_*``, ``status_*``
+     - 60%
+     - 500.0 ps
+     - 480.0 ps
+   * - ``scan_*``, ``test_mode`` in ``func``
+     - 50%
+     - 416.7 ps
+     - 400.0 ps
+
+Revisions A0 and B0
+-------------------
+
+A0 is the block as it was closed at 1.20 GHz.  B0 is a timing ECO on the
+routed A0 layout of each level, for 1.25 GHz.  The RTL, the floorplan, the
+macros, the partition pins and the clock tree are A0's.  An ECO round may
+only give a cell its SLVT twin of the same footprint, resize it or add a
+buffer, and it keeps every register, macro and clock-tree cell in its master
+and place.  Each round's netlist is proved equal to the A0 netlist of its
+level register by register, and the instances that all rounds of a level
+touch stay within 3% of A0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - A0
+     - B0
+   * - Functional SDC
+     - ``core_clk`` at 833.333 ps
+     - ``core_clk`` at 800 ps, the rest as A0
+   * - Shift SDC
+     - 10 ns
+     - the same file
+   * - Netlist
+     - LVT and RVT cells
+     - A0's netlist with some cells swapped to SLVT, resized or buffered
+   * - LEF
+     - outline, pins and blockages
+     - A0's, with the SLVT implant layers added to the blockages
+   * - GDS
+     - LVT and RVT cell layouts
+     - SLVT cell layouts merged in as well
+   * - Liberty, SPEF
+     - the A0 layout
+     - the B0 layout, timed at 800 ps
+
+A chip floorplan made with the A0 LEF holds for B0, because pins, outline and
+routing blockages are the same.  B0 needs the kit's SLVT libraries
+(``asap7sc7p5t_*_SLVT_*``, the ``asap7sc7p5t_28_SL`` LEF and GDS) wherever the
+netlist or the GDS is read.
+
+The views of one revision go together and are never mixed with the other's.
+The B0 top's Liberty was written over the B0 partition's views, and the B0
+top GDS holds the B0 partition GDS.  A flat check of B0 takes the B0 top
+netlist, the B0 partition netlist in all eight places and the B0 SPEF of each
+level, all from ``build/handoff/b0/``.
+
+Clock latency of the partition
+------------------------------
+
+The partition's Liberty gives its clock latency as two arcs on ``clk``,
+``min_clock_tree_path`` and ``max_clock_tree_path``, each a table over the
+input slew.  The top's clock tree takes the mean of the two at the smallest
+slew in the slow-corner view as the partition's insertion delay, and balances
+the eight partition clock pins against its own registers by that figure.  A chip that builds its
+own tree to ``hha_top`` reads the top's arcs of the same name in the same way.
+The figures are read from the delivered views with, for example::
+
+   grep -A2 'timing_type : max_clock_tree_path' hha_partition_ss.lib
+
+B0 keeps A0's clock tree, but its views are written from the B0 layout, so
+the latency is taken from the views of the revision in use.
+
+Estimates
+---------
+
+The register-file macros are the ASAP7 kit's ``fakeregfile_128x64`` views,
+which are typical only.  Both revisions are timed with 10% on-chip variation
+on them (5% elsewhere), and every figure that depends on a path through them
+is an estimate: setup and hold at the sketch and payload memories, and the
+partitions' power.  The power of ``hha_top`` counts the partitions only
+through what their views give, so the top's power figure is an estimate too.
+The partition's own power comes from its own run on the workload.
+
 What is delivered
 -----------------
 
-The hand-off holds, for each revision (A0 at 1.20 GHz and B0 at 1.25 GHz):
+``make handoff`` writes the views of each revision and level into
+``build/handoff/a0/LEVEL/`` and ``build/handoff/b0/LEVEL/``, where LEVEL is
+``hha_partition`` or ``hha_top``.  Each file is copied by a rule on the file
+that the flow writes, so a source that is missing is first made by the stage
+that owns it, and a copy older than its source is taken again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
-
-   * - View
-     - Contents
-   * - GDS
-     - The routed block, with the partitions and the register-file macros
-       merged in
-   * - LEF
-     - The block abstract (outline, pins, routing blockages on M1 to M7,
-       power pins on M9)
-   * - Liberty
-     - Timing of the block at its ports, at the slow and fast corners
-   * - Netlist
-     - The block's Verilog netlist, with the partitions as modules of their
-       own
-   * - SPEF
-     - Parasitics of the top level and of the partition
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes, at the revision's
-       period
-   * - Partition abstracts
-     - LEF and Liberty of ``hha_partition``, for a flat timing check at the
-       chip
-
-The repository's README gives the timing each revision reaches.  B0 differs
-from A0 only by its timing ECO, so both share the outline, the pins, the
-floorplan, the macros and the clock tree, and a chip floorplan made with the
-A0 LEF holds for B0.
-
-The register-file macros are the ASAP7 kit's ``fakeregfile_128x64`` and
-``fakeregfile_64x64``, whose timing views are typical only.  The block was
-closed with 10% OCV on them, and its figures that depend on them are
-estimates.
-
-Hand-off views
-~~~~~~~~~~~~~~
-
-``make handoff`` gathers the views of each level into
-``build/handoff/hha_partition/`` and ``build/handoff/hha_top/``.  Each file
-there is copied by a rule on the file that the flow writes, so a source that
-is missing is first made by the stage that owns it, and a copy older than its
-source is taken again.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 15 50
+   :widths: 32 68
 
    * - File
-     - Stage
-     - Made from
+     - Contents and source
+   * - ``LEVEL.odb``
+     - The routed database: A0's final stage, or the last B0 ECO round
    * - ``LEVEL.gds``
-     - gds
-     - The final DEF, with the cell layouts (and at the top the partition's
-       GDS) merged in
+     - The routed level with its cell layouts merged in, and at the top the
+       partition GDS of the same revision
    * - ``LEVEL.lef``
-     - abstract
-     - The final database, in the slow-corner session
+     - The abstract (outline, pins, routing blockages).  The partition's is
+       the one that the top of its revision was built or timed with
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - abstract
-     - The final database and its parasitics, one corner a session
-   * - ``LEVEL.v``, ``LEVEL.spef``
-     - final
-     - The final stage
+     - Timing at the ports, one corner a session, at the revision's period
+   * - ``LEVEL.v``
+     - The netlist, with the partitions as instances of ``hha_partition``
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Parasitics of the routed level.  The kit's extraction rules hold one
+       corner, so the three files hold the same extraction
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints
-     - The level's constraints in the repository
+     - Constraints of the two modes.  The functional file has the revision's
+       period written in, so it needs no variable from the flow
 
-The partition's LEF and Liberty are those that the top was built with.  The
-top's are written the same way by the hand-off itself, which the manifest
-gives as stage ``handoff``.  These sessions read the final SPEF back and time
-each partition through its Liberty of the same corner.  The constraints of the
-views leave out ``set_driving_cell``, because a driver on the clock port would
-be counted into every arc.
+The top's LEF and Liberty are written by the hand-off itself, one corner a
+session, from the level's database and SPEF over the partition views of the
+same revision.  Their constraints leave out ``set_driving_cell``, because a
+driver on the clock port would be counted into every arc.
 
-Each folder holds a ``manifest.txt`` with one tab-separated line a file: the
-name, its sha256, the stage that made it and the path it was copied from.  The
+Each folder holds a ``manifest.txt``: two comment lines with the revision and
+level, then one tab-separated line a file with the name, its sha256, the stage
+that made it (``final``, ``B0 round N``, ``abstract``, ``B0 views``,
+``hand-off views`` or ``constraints``) and the path it was copied from.  The
 manifest is written only while every copy still equals its source, so a set
 taken while the flow was rewriting a level fails rather than mixing two runs.
 The receiving side can check a folder with::
 
-   awk -F'\t' 'NR > 1 {print $2 "  " $1}' manifest.txt | sha256sum -c
+   awk -F'\t' '!/^#/ {print $2 "  " $1}' manifest.txt | sha256sum -c
 
 The SDC files take their port budgets from the sign-off kit's
-``at_mean_arrival`` procedure, so they must be read where that kit is
-installed.  Their times are in ps.
+``at_mean_arrival`` procedure, which they source, so they must be read where
+that kit is installed.  Their times are in ps and their loads in fF.
 
 Before the views go out, ``make check-flat`` times ``hha_top`` with the
 partition's routed netlist and SPEF in all eight places, as the chip will.
@@ -224,4 +340,38 @@ unlinked, a loaded driver without parasitics, a report that cannot be read,
 and a session that crashes or runs past 900 s fail it in every case.
 ``make check-flat-partition`` runs the partition alone on its own constraints
 and gives the figures of its final stage again, within 2 ps at the fast
-corner, where the flow's session holds both corners.
+corner, where the flow's session holds both corners.  Both targets time A0.
+
+Run figures
+-----------
+
+This section holds no figures yet.  It is filled in from the hand-off run
+that is delivered, with that run's commit and the manifests' hashes, and from
+the B0 round table (``build/b0/rounds.csv``, written by ``make b0-rounds``).
+The repository's README gives the sign-off state of each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (hand-off run, commit)
+     - A0
+     - B0
+   * - Setup slack at SS, ``func``, each level
+     - (from the hand-off run)
+     - (from the hand-off run)
+   * - Hold slack at FF, ``func`` and ``shift``, each level
+     - (from the hand-off run)
+     - (from the hand-off run)
+   * - Partition clock latency, min and max at SS, TT and FF
+     - (from the hand-off run)
+     - (from the hand-off run)
+   * - Instances touched by the ECO rounds, each level
+     - none
+     - (from the round table)
+   * - SLVT share of the cells, each level
+     - (from the round table)
+     - (from the round table)
+   * - Power, partition and top (top estimated)
+     - (from the hand-off run)
+     - (from the hand-off run)
