@@ -38,6 +38,12 @@ DONT_USE := $(LAYOUT_DONT_USE) SDF*
 
 export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS LEFS LAYOUT_DONT_USE
 
+# Routed wires are extracted by OpenROAD itself, as sign-off extracts them, since the
+# router's own extraction leaves out the resistance of the vias (run 013).
+EXTRACTOR := openroad
+EXTRACTOR_VERSION := $(shell $(EXTRACTOR) -version 2>/dev/null)
+export EXTRACTOR
+
 # sources, from the design descriptions; the register-file models are for simulation only
 design_files = $(filter-out models/%,$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null))
 PART_FILES ?= $(call design_files,designs/hha_partition.json)
@@ -49,7 +55,7 @@ TOP_SHIFT_SDC ?= constraints/hha_top.shift.sdc
 # modules of u_merge.u_pair*, u_merge.u_chain_* and u_merge.u_fifo, which placement groups
 TOP_KEEP := hha_pair_add hha_chain_add hha_result_fifo
 
-FLOW_LIB := flow/lib.tcl
+FLOW_LIB := flow/lib.tcl flow/extract.tcl
 PART := $(BUILD)/hha_partition
 TOP := $(BUILD)/hha_top
 
@@ -78,11 +84,11 @@ $(call stage_inputs,$(2)/grt,$(2)/cts/cts.odb $(3) flow/grt.tcl,$(PNR_VERSION) $
 $(2)/grt/grt.odb: $(2)/grt/inputs.sha
 	FLOW_LEVEL=$(1) $$(call pnr,flow/grt.tcl,$$(@D)/grt.log)
 
-$(call stage_inputs,$(2)/route,$(2)/grt/grt.odb $(3) flow/route.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS))
+$(call stage_inputs,$(2)/route,$(2)/grt/grt.odb $(3) flow/route.tcl $(wildcard flow/$(1)/route_eco.tcl),$(PNR_VERSION) $(EXTRACTOR_VERSION) $(LAYOUT_DONT_USE) $(THREADS))
 $(2)/route/route.odb: $(2)/route/inputs.sha
 	FLOW_LEVEL=$(1) $$(call pnr,flow/route.tcl,$$(@D)/route.log)
 
-$(call stage_inputs,$(2)/final,$(2)/route/route.odb $(3) flow/final.tcl $(wildcard flow/$(1)/final_eco.tcl),$(PNR_VERSION) $(THREADS))
+$(call stage_inputs,$(2)/final,$(2)/route/route.odb $(3) flow/final.tcl $(wildcard flow/$(1)/final_eco.tcl),$(PNR_VERSION) $(EXTRACTOR_VERSION) $(THREADS))
 $(2)/final/checks.json: $(2)/final/inputs.sha
 	FLOW_LEVEL=$(1) $$(call pnr,flow/final.tcl,$$(@D)/final.log)
 $(2)/final/$(1).def $(2)/final/$(1).odb: $(2)/final/checks.json ;
@@ -139,7 +145,7 @@ $(PART)/final/hha_partition.gds: $(PART)/final/hha_partition.def $(GDS_SCRIPT)
 # Views of the routed partition, one session a corner, so each keeps its own clock-to-output.
 # Its own shapes on the signal pins come out of the abstract's obstructions.
 ABSTRACT_CORNERS := ss tt ff
-$(eval $(call stage_inputs,$(PART)/abstract,$(PART)/final/hha_partition.odb $(PART_FLOW) \
+$(eval $(call stage_inputs,$(PART)/abstract,$(PART)/final/hha_partition.odb $(PART)/final/hha_partition.spef $(PART_FLOW) \
   flow/hha_partition/abstract.tcl flow/lef_cutouts.py,$(PNR_VERSION)))
 $(PART)/abstract/hha_partition.lef: $(PART)/abstract/inputs.sha
 	for corner in $(ABSTRACT_CORNERS); do \
@@ -223,15 +229,18 @@ include ci.mk
 include flat.mk
 include handoff.mk
 include eco.mk
+include cells.mk
 
 # Sign-off: every level to GDS, the sign-off command whole on the partition and then the
-# top, and the project's own checks. Every step runs; any failure fails the target.
+# top, one run at a time since the top's levels check reads the partition's report, then
+# the same for B0, and the project's own checks. Every run writes its figures to the
+# record. Every step runs; any failure fails the target.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) gds-partition abstract-partition gds-top || status=1; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; done; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record || status=1; done; \
 	$(MAKE) b0 || status=1; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$${level}_b0.toml -j $(SIGNOFF_CORES) || status=1; done; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$${level}_b0.toml -j $(SIGNOFF_CORES) --record || status=1; done; \
 	$(MAKE) -k check-own check-flat check-floorplan || status=1; \
 	exit $$status

@@ -391,9 +391,7 @@ foreach change [lsort -index 0 $changes] {
 }
 close $channel
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $dir/$level.spef
-read_spef $dir/$level.spef
+extract_routed $dir/$level.spef
 
 # timing after the round, in both modes
 set after {}

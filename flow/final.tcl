@@ -14,9 +14,7 @@ write_def $dir/$level.def
 write_verilog $dir/$level.v
 write_db $dir/$level.odb
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $dir/$level.spef
-read_spef $dir/$level.spef
+extract_routed $dir/$level.spef
 report_corner_timing final _func
 report_clock_tree final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits_func.rpt

@@ -55,6 +55,69 @@ proc read_wire_values {} {
   set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
+# Routed wires as sign-off reads them: the layout goes out as DEF and OpenROAD extracts
+# it, since the router's own extraction leaves out the resistance of the vias (run 013).
+proc extract_routed {spef} {
+  set stem [file rootname $spef]
+  write_def ${stem}_extract.def
+  set ::env(EXTRACT_DEF) ${stem}_extract.def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) [concat $::env(LEFS) $::block_lefs]
+  exec {*}$::env(EXTRACTOR) -no_init -no_splash -exit flow/extract.tcl > ${stem}_extract.log 2>@1
+  file delete ${stem}_extract.def
+  read_spef $spef
+}
+
+# A partition's clock insertion delay as its view gives it: the mean of its shortest and
+# longest clock tree paths, rising
+proc view_insertion_delay {lib} {
+  set channel [open $lib r]
+  set view [read $channel]
+  close $channel
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
+    if {![regexp $pattern $view -> value]} {
+      error "$lib gives no $kind"
+    }
+    lappend delays $value
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+
+# Mean clock arrival at the level's own registers, partitions' pins apart
+proc top_register_mean {} {
+  set sum 0.0
+  set registers 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[regexp {^[0-9.]+$} $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    error "no register has a clock arrival"
+  }
+  return [expr {$sum / $registers}]
+}
+
+# The top's own registers against each partition's, whose mean is its clock pin plus the
+# view's insertion delay
+proc report_clock_means {file} {
+  set inside [view_insertion_delay [dict get $::block_libs slow]]
+  set top_mean [top_register_mean]
+  set channel [open $file w]
+  puts $channel [format "top registers %.1f ps, partition insertion delay %.1f ps (slow view)" $top_mean $inside]
+  puts $channel [format "%-10s %9s %10s %9s" partition pin_ps registers offset_ps]
+  foreach inst [instances_of hha_partition] {
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set registers [expr {$arrival + $inside}]
+    puts $channel [format "%-10s %9.1f %10.1f %+9.1f" [$inst getName] $arrival $registers [expr {$registers - $top_mean}]]
+  }
+  close $channel
+}
+
 proc stage_dir {stage} {
   set dir build/$::level/$stage
   file mkdir $dir
@@ -576,7 +639,11 @@ proc center_of {inst} {
 # as many vertical strips of equal count as there are chains; each chain runs down the
 # west half of its strip and back up the east half, so both ends come near the north
 # edge. Every flop inverts (QN), which the chain record notes for the shift test.
-proc stitch_scan_chains {clock_port inputs outputs max_length avoid_last_patterns record} {
+#
+# Given the boxes that block wires (blocks), each chain instead starts at its flop nearest
+# a die edge that a straight wire reaches, and its ports move onto that edge beside its
+# first and last flops.
+proc stitch_scan_chains {clock_port inputs outputs max_length avoid_last_patterns record {blocks {}}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -607,6 +674,32 @@ proc stitch_scan_chains {clock_port inputs outputs max_length avoid_last_pattern
     set order {}
     foreach entry [concat $down $up] {
       lappend order [lindex $entry 0]
+    }
+    # The chain is a loop cut where its two ends lie nearest the edge, and never after a
+    # flop that it may not end on.
+    if {[llength $blocks] > 0} {
+      set distances {}
+      foreach inst $order {
+        set reach [nearest_edge_reach {*}[lmap value [center_of $inst] {um $value}] $blocks]
+        lappend distances [expr {$reach eq "" ? 1e9 : [lindex $reach 0]}]
+      }
+      set cut 0
+      set least {}
+      foreach inst $order distance $distances index [lsearch -all $order *] {
+        set last [expr {$index == 0 ? [llength $order] - 1 : $index - 1}]
+        set avoided 0
+        foreach pattern $avoid_last_patterns {
+          if {[string match $pattern [[lindex $order $last] getName]]} {
+            set avoided 1
+          }
+        }
+        set sum [expr {$distance + [lindex $distances $last]}]
+        if {!$avoided && ($least eq "" || $sum < $least)} {
+          set least $sum
+          set cut $index
+        }
+      }
+      set order [concat [lrange $order $cut end] [lrange $order 0 [expr {$cut - 1}]]]
     }
 
     # a chain never ends on a register that takes an asynchronous input
@@ -649,11 +742,92 @@ proc stitch_scan_chains {clock_port inputs outputs max_length avoid_last_pattern
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old
     }
+    if {[llength $blocks] > 0} {
+      move_port_beside [lindex $inputs $chain] [lindex $order 0] $blocks
+      move_port_beside [lindex $outputs $chain] [lindex $order end] $blocks
+    }
     puts $channel "[lindex $inputs $chain] [lindex $outputs $chain] [llength $order] inverting [join [lmap inst $order {$inst getName}] { }]"
   }
   close $channel
   remove_dead_ties
   puts "scan chains on $clock_port: $chains, $count flops"
+}
+
+# The die edge nearest a place that a straight wire reaches past every block (along a
+# block's side counts as past it): distance, edge and place along the edge, or nothing
+# where no edge is reached
+proc nearest_edge_reach {x y blocks} {
+  set die [[ord::get_db_block] getDieArea]
+  set width [um [$die xMax]]
+  set height [um [$die yMax]]
+  set best {}
+  foreach {edge distance along x1 y1 x2 y2} [list \
+      north [expr {$height - $y}] $x $x $y $x $height \
+      south $y $x $x 0 $x $y \
+      west $x $y 0 $y $x $y \
+      east [expr {$width - $x}] $y $x $y $width $y] {
+    set clear 1
+    foreach box $blocks {
+      lassign $box left bottom right top
+      if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $edge $along]
+    }
+  }
+  return $best
+}
+
+# A port onto the die edge nearest an instance, at the first place in steps of the
+# layer's pitch, either way, that keeps clear of the supply and of every other pin
+proc move_port_beside {port inst blocks} {
+  set reach [nearest_edge_reach {*}[lmap value [center_of $inst] {um $value}] $blocks]
+  if {$reach eq ""} {
+    set reach [nearest_edge_reach {*}[lmap value [center_of $inst] {um $value}] {}]
+    puts "[$inst getName]: no die edge is reached straight, so $port takes the nearest"
+  }
+  lassign $reach distance edge along
+  set layer [dict get {north M5 south M5 west M4 east M4} $edge]
+  set depth 0.24
+  set margin 0.1
+  set shapes [supply_near_edges 1.0]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] eq $port} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend shapes [[$box getTechLayer] getName] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set limit [um [expr {$edge in {north south} ? [$die xMax] : [$die yMax]}]]
+  set pitch [um [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
+  for {set step 0} {$step < 400} {incr step} {
+    set place [expr {$along + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $pitch}]
+    if {$place < 1.0 || $place > $limit - 1.0} {
+      continue
+    }
+    lassign [edge_pin_box $edge $place $layer $depth] x1 y1 x2 y2
+    set clear 1
+    foreach shape [expr {[dict exists $shapes $layer] ? [dict get $shapes $layer] : {}}] {
+      lassign $shape left bottom right top
+      if {$left < $x2 + $margin && $right > $x1 - $margin && $bottom < $y2 + $margin && $top > $y1 - $margin} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      place_edge_pin $port $edge $place $layer $depth
+      puts [format "%s on the %s edge at %.3f um, %.1f um from %s" $port $edge $place $distance [$inst getName]]
+      return
+    }
+  }
+  error "no free place for $port on the $edge edge near $along um"
 }
 
 proc remove_dead_ties {} {

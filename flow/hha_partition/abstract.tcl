@@ -21,7 +21,7 @@ foreach line $lines {
 close $channel
 set ::clock_tree_built 1
 read_constraints $core_period $dir/views.sdc
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef build/$level/final/$level.spef
 report_clock_latency > $dir/latency_$corner.rpt
 report_check_types -max_slew -violators > $dir/slew_$corner.rpt
 

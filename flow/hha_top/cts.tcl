@@ -11,53 +11,58 @@ buffer_bare_clocks [lindex $clock_buffers 0]
 
 # The tree lands each partition's registers, its clock pin plus the insertion delay of its
 # view, ahead of the top's own registers, while the tuple inputs, which the partitions
-# capture, count from the mean arrival at the top's registers. Small buffers at each
-# partition's clock pin close the gap. Their step of about 20 ps keeps the partitions
-# within the window that both checks leave: routed, the tuple inputs lose setup ps for ps
-# of an early clock pin (-20.6 ps at 195 ps, +8.7 ps at 226 ps), while one clock buffer
-# of 37 ps (run 008) left hold buffers there, which flat timing missed by 16 ps.
+# capture, count from the mean arrival at the top's registers, and flat timing counts
+# every port from the mean of all registers. Small buffers at each partition's clock pin
+# close the gap. Each is placed at the width of a BUFx8 and then takes the size and
+# threshold voltage, from BUFx2 to BUFx8 in LVT or RVT (about 20 to 45 ps at the slow
+# corner), that brings the partition's registers nearest the top's mean, or none where
+# no size does. A smaller cell fits in the place of a larger one, so only the first
+# needs legal placement, which moved the buffers by up to 27 ps of clock arrival from
+# where they were made (run 013). The routed stage trims what is left by their
+# threshold voltage.
 set ::clock_tree_built 1
 read_constraints $core_period
 estimate_parasitics -placement
-set channel [open [dict get $block_libs slow]]
-set view [read $channel]
-close $channel
-set inside {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-  set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
-  regexp $pattern $view -> value
-  lappend inside $value
-}
-set inside [expr {([lindex $inside 0] + [lindex $inside 1]) / 2}]
-set arrival_sum 0.0
-set registers 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[regexp {^[0-9.]+$} $arrival]} {
-    set arrival_sum [expr {$arrival_sum + $arrival}]
-    incr registers
-  }
-}
-if {$registers == 0} {
-  error "no register of the top has a clock arrival"
-}
-set top_mean [expr {$arrival_sum / $registers}]
-set delay_buffer BUFx2_ASAP7_75t_L
+set inside [view_insertion_delay [dict get $block_libs slow]]
+set top_mean [top_register_mean]
 foreach inst [instances_of hha_partition] {
   set name [$inst getName]
   set pin [get_pins $name/clk]
-  for {set step 0} {$step < 12} {incr step} {
-    if {[get_property $pin arrival_max_rise] + $inside >= $top_mean - 5} {
+  set gap [expr {$top_mean - $inside - [get_property $pin arrival_max_rise]}]
+  set step 0
+  while {$gap > 0 && $step < 6} {
+    set buffer [get_full_name [insert_buffer -load_pins $pin -buffer_cell BUFx8_ASAP7_75t_L \
+      -buffer_name ${name}_clock_delay$step -net_name ${name}_clock_delay$step]]
+    detailed_placement
+    estimate_parasitics -placement
+    set best [list $gap none]
+    foreach master $step_buffers {
+      replace_cell [get_cells $buffer] $master
+      set next [expr {$top_mean - $inside - [get_property $pin arrival_max_rise]}]
+      if {abs($next) < abs([lindex $best 0])} {
+        set best [list $next $master]
+      }
+    }
+    if {[lindex $best 1] eq "none"} {
+      # remove_buffers with a name that matches nothing would strip every buffer
+      if {[[ord::get_db_block] findInst $buffer] eq "NULL"} {
+        error "delay buffer $buffer is not in the database"
+      }
+      remove_buffers $buffer
+      estimate_parasitics -placement
       break
     }
-    insert_buffer -load_pins $pin -buffer_cell $delay_buffer \
-      -buffer_name ${name}_clock_delay$step -net_name ${name}_clock_delay$step
-    estimate_parasitics -placement
+    replace_cell [get_cells $buffer] [lindex $best 1]
+    set gap [lindex $best 0]
+    incr step
   }
+  estimate_parasitics -placement
   puts [format "%s clock pin at %.1f ps after %d delay buffers, registers inside at about %.1f ps, top registers at %.1f ps" \
     $name [get_property $pin arrival_max_rise] $step [expr {[get_property $pin arrival_max_rise] + $inside}] $top_mean]
 }
 detailed_placement
+estimate_parasitics -placement
+report_clock_means $dir/clock_means.txt
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
@@ -87,6 +92,8 @@ detailed_placement
 report_corner_timing cts _shift
 read_constraints $core_period
 
+estimate_parasitics -placement
+report_clock_means $dir/clock_means_repaired.txt
 report_design_area
 report_cell_usage > $dir/cells.rpt
 save_stage cts

@@ -34,5 +34,7 @@ puts "tuple input buffers moved to LVT: $swapped"
 # Last setup misses, by threshold voltage alone
 # After detailed routing the top can miss by a few ps where global routing met. Cells on
 # those paths take their LVT twins in place, which moves no wire.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed [stage_dir final]/final_eco.spef
 repair_timing -setup -sequence vt_swap -setup_margin 5
+
+report_clock_means [stage_dir final]/clock_means.txt

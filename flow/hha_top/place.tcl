@@ -70,7 +70,17 @@ set density 0.70
 global_placement -density $density
 
 # Chains never cross clock domains: core_clk and apb_clk flops have chains of their own.
+# The top's flops lie in the channels all over the die, so each chain's ports move to the
+# die edge beside its ends. The partitions and the keep-out block those wires.
 file delete $dir/scan_chains.txt
+set blocks {}
+foreach inst [instances_of hha_partition] {
+  lappend blocks [box_of $inst]
+}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocks [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
 foreach {clock range} [list clk $scan_core_chains pclk $scan_apb_chains] {
   set inputs {}
   set outputs {}
@@ -78,7 +88,7 @@ foreach {clock range} [list clk $scan_core_chains pclk $scan_apb_chains] {
     lappend inputs "scan_in\[$chain\]"
     lappend outputs "scan_out\[$chain\]"
   }
-  stitch_scan_chains $clock $inputs $outputs $scan_length $sync_first_stage $dir/scan_chains.txt
+  stitch_scan_chains $clock $inputs $outputs $scan_length $sync_first_stage $dir/scan_chains.txt $blocks
 }
 
 global_placement -timing_driven -routability_driven -incremental -density $density

@@ -29,6 +29,14 @@ set clock_max_skew 20
 set clock_max_slew 50
 set hold_margin 10
 
+# Delay buffers at the partition clock pins, from BUFx2 to BUFx8 in LVT or RVT
+set step_buffers {}
+foreach size {2 3 4 4f 5 6f 8} {
+  foreach vt {L R} {
+    lappend step_buffers BUFx${size}_ASAP7_75t_$vt
+  }
+}
+
 # Setup repair keeps the logic and its pin order. Under the functional constraints a scan
 # input is free, and pin swaps reordered the chains after stitching, which left chain 193
 # ending on the transfer tap of channel 1.
