@@ -170,3 +170,138 @@ covers the case.
      - A beat with the end marker (``tdata[127]``) carries no tuple, and with
        ``tlast`` it ends the channel's part.
      - Bench cases runs, tag_end case (a channel sending only the end marker).
+
+Top floorplan as built
+----------------------
+
+The top's floorplan moved away from the plan between runs 007 and 011: a 27 um
+row channel that holds logic, merge pins spread along the partition edge, the
+output stage in the east strip and delay buffers at the partition clock pins.
+It was reviewed again on the layout of run 012 against the Floorplan, Power
+and layers and Sizes sections of the specification.  Each script below takes
+the build folder (or its sign-off folder), so it can be run again on a later
+layout, and its self-test (``tests/scripts/test_review_*.py``) shows it
+failing on a bad input and passing on a good one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 26 20 10
+
+   * - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+     - Status
+   * - The output stage is not in the east strip.  All 780 cells of
+       ``u_merge.u_result_port`` lie outside its box (x 530.06 to 540.86,
+       y 284.04 to 326.16 um), with their median at (432.5, 329.9) um in the
+       north channel over the P2 and P3 gap, about 100 um from the result
+       ports.  The floorplan puts the stage in its region and then swaps every
+       flop for its scan twin by deleting and creating the instance, so the
+       new flops belong to no region (0 of 780 in the placed DEF).
+       ``result_tready``, which misses flat timing by 16.9 ps in run 012,
+       runs that far to the stage, and global route's tightest area of run
+       012 (96% at x 418.4, y 326.0 um) lies among these cells.
+     - serious
+     - Form the output stage's group at placement, after the scan swap, as
+       the other groups are formed, or let the swap keep each flop's region.
+     - ``review_output_stage.py``, run 012 placed and final DEF
+     - open
+   * - The gaps beside the keep-out are plain channels of 23.072 um.  The
+       126.144 um centre column leaves x 207.36 to 230.43 and 310.43 to
+       333.50 um beside the 80 um keep-out, from the south row's edge to
+       y = 60 um, and the placement blockage keeps every cell out of them.
+     - minor
+     - Block placement over the keep-out only, so the gaps take centre
+       column logic.  Narrowing the centre column instead cannot keep 1.6:1,
+       because the partitions and the other channels already take
+       414.72 um of the 540.864 um width.
+     - ``review_channels.py``, run 012 placed DEF
+     - open
+   * - The row channel is 27 um wide and holds 2,056 um² of cells, 14.5% of
+       its rows.  At the 60% that the merge groups are held to, that logic
+       fills 6.34 um of the channel, so 20.66 um of it is wiring space over
+       the 12 um allowed for a plain channel.  The west end (x 0 to 50 um)
+       and x 460 to 490 um hold 0 to 4%.  The width was set by routing,
+       since 21.6 um ended global route at 3,222 tracks of overflow.
+     - serious
+     - Not fixed in the layout.  Either the specification records the row
+       channel as a wiring channel of its routed width, or fewer nets run
+       along it to the mouth of the centre column.
+     - ``review_channels.py``, run 012 placed DEF
+     - open
+   * - Nets across each channel cut against 75% of the M2, M4 and M6
+       tracks, routed.  At 27 um the fullest row channel cut (x = 427 um)
+       takes 813 of 1,685 tracks (48.2%, M2 52%), P1 and the centre column
+       801 of 1,685 (M4 58%), the north channel at most 37.6% and the cuts
+       around the keep-out at most 0.8%.  The placed-netlist count of the
+       floorplan check passes 47% at the fullest cut of a 21.6 um channel
+       (run 012's placement closed up by 5.4 um), where global route of
+       that width overflowed (a94628b), so it is a weak test and the global
+       route stays the real one.
+     - weakness
+     - None needed at 27 um.  Global route still leaves 7 gcell edges over
+       their adjusted capacity, all at the mouths of the centre column
+       (x 205.2 and 334.6 um), so little margin is left there.
+     - ``review_channel_cuts.py``, run 012 final DEF
+     - no fault found
+   * - The top's power and IR drop leave out the partitions.  In run 012's
+       sign-off folder of the top, ``power/instances.tsv`` gives u_part0 to
+       u_part7 0.0 W each and the top's own cells 18.42 mW, the 18.4 mW at
+       which IR drop was said to pass.  The eight partitions draw
+       8 x 49.19 = 393.5 mW (the partition's sign-off) through the top's M7 to
+       M9 grid, 21 times that current.  The whole run's report gives power and
+       ir as errors, and the folder holds no IR result.
+     - serious
+     - Run the partition whole first, so that the top takes its power from
+       that run, or give ``hha_partition`` its power in the top's
+       configuration.  Then run the top's power and IR drop again against
+       its 1.7% share.
+     - ``review_top_power.py``, run 012 sign-off folders, where it stops
+       on the partition's missing report and, given one, fails on the table
+     - open
+   * - Supply over the row channel.  M1 and M2 rails, M5 and M6 straps at
+       5.4 um and M7 at 21.6 um reach every row piece, the grid check of run
+       012 finds no pin or shape cut off on either net, and the straps take
+       46 of 422 M6 tracks and up to 100 of 700 M2 tracks at each cut.
+     - none
+     - None needed.
+     - Sign-off grid check, run 012, and ``review_channel_cuts.py``
+     - no fault found
+   * - Probe round trip of the far pairs at 0.8 ns.  The RTL gives 8 cycles
+       (issue register, the partition's input, D, W and P stages and answer
+       register, pair, chain and centre), equal to ``ROUND_TRIP``, within 9.
+       Run 012's A0 sign-off timing at SS, moved to 0.8 ns, misses on 6 of
+       the 12 far-pair hops, worst -21.6 ps (P3 into the pair adder) and
+       -20.5 ps (west chain into the centre).  B0's round 1 ends at +12.0 ps
+       WNS, with the far pairs' answers at +20.1 ps (P7) and +20.2 ps (P4)
+       among its ten worst, on the flow's extraction.
+     - none
+     - B0 meets these hops only through its Vt swaps.  Its own sign-off
+       timing, on the command's extraction, must pass the script before B0 is
+       taken as closed.
+     - ``review_round_trip.py``, run 012 sign-off timing and B0 round 1
+     - no fault found at B0 on the flow's extraction
+   * - Pin sides.  In run 012 every pin rule of the floorplan check passes.
+       The change after run 012 (5023a01) moves the top's own scan ports
+       (chains 192 to 215) to the die edge beside their ends, while the
+       specification keeps them on the north edge over the centre column.
+       On run 012's placement and chain order, that rule would put chains
+       192 and 193 on the south and west edges and chains 208 to 211 and 215
+       at x 408 to 459 um.
+     - minor
+     - Either the specification follows the change, with the floorplan
+       check's rule for those ports, or the ports stay over the centre
+       column.
+     - ``check_floorplan.py`` on the next layout
+     - open
+   * - The plan is out of date.  It gives a 21.6 um row channel, a 532.224 x
+       332.640 um die, pair regions 6 um short of the centre column and APB
+       ports above the result ports.  Run 012 has 27.0 um, 540.864 x
+       338.040 um, a 126.144 um centre column, pair regions up to the column
+       and the APB ports below the result ports.  The plan review's row on
+       the row channel above also says 21.6 um.
+     - minor
+     - Rewrite the plan's floorplan figures from run 012.
+     - Floorplan settings and placed DEF, run 012
+     - open
