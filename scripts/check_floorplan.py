@@ -11,6 +11,8 @@ from collections import defaultdict
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.02
 CHAIN_LENGTH = 400
+# a port of the top's own chains stands on the die edge within this of its end flop
+BESIDE_UM = 20.0
 CUT_SHARE = 0.75
 TRACK_PITCH_UM = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
 KEEPOUT_UM = (80.0, 60.0)
@@ -218,6 +220,21 @@ class Check:
                     self.fail("layers", "supply wire on %s, above %s" % (layer, top))
                     break
 
+    # The top's own scan ports stand on the die edge level with their chain's end flop.
+    def port_beside(self, port, flop):
+        place = self.design.pins.get(port)
+        if place is None:
+            self.fail("scan", "%s is not placed" % port)
+            return
+        _, x, y = place
+        box, _ = self.box(flop)
+        flop_x, flop_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        edge = self.edge_of(x, y)
+        offset = abs(x - flop_x) if edge in ("north", "south") else abs(y - flop_y)
+        if offset > BESIDE_UM:
+            self.fail("scan", "%s on the %s edge lies %.1f um along it from %s, limit %.0f" %
+                      (port, edge, offset, flop, BESIDE_UM))
+
     # Scan chains, traced through the nets from each scan input to its output
     def scan_chains(self):
         loads = defaultdict(list)
@@ -236,7 +253,7 @@ class Check:
                     self.fail("scan", "%s drives nothing" % scan_in)
                     continue
                 length = 0
-                last = None
+                first = last = None
                 while True:
                     flops, net = self.next_in_chain(net, loads, net_of, scan_out)
                     if len(flops) != 1:
@@ -249,6 +266,7 @@ class Check:
                         break
                     seen.add(flop)
                     length += 1
+                    first = first or flop
                     last = flop
                     root = self.clock_root(net_of.get((flop, "CLK")), net_of)
                     if root != clock:
@@ -262,6 +280,9 @@ class Check:
                     self.fail("scan", "chain %d has %d flops, limit %d" % (chain, length, CHAIN_LENGTH))
                 if last and SYNC_FIRST_STAGE.search(last):
                     self.fail("scan", "chain %d ends on the synchronizer stage %s" % (chain, last))
+                if self.level == "hha_top" and chain >= 192 and first:
+                    self.port_beside(scan_in, first)
+                    self.port_beside(scan_out, last)
                 print("chain %d on %s: %d flops" % (chain, clock, length))
         flops = {name for name, (master, _) in self.design.components.items() if SCAN_FLOP.match(master)}
         if flops - seen:
@@ -366,8 +387,6 @@ class Check:
             self.pins_on(r"scan_(in|out)\[(%s)\]" % bits, edge, span)
         centre = (boxes[1][2], boxes[2][0])
         self.pins_on(r"clk|rst_n|scan_en|test_mode", "north", centre)
-        own = "|".join(str(chain) for chain in range(192, 216))
-        self.pins_on(r"scan_(in|out)\[(%s)\]" % own, "north", centre)
         self.pins_on(r"result_\w+(\[\d+\])?|pclk|presetn|p(addr|sel|enable|write|wdata|strb|rdata|ready|slverr)(\[\d+\])?|irq",
                      "east", ((y1 + y2) / 2, y2))
 
