@@ -85,7 +85,7 @@ def tool_message(line):
 
 
 def parse_design(lines, report):
-    design = {"blocks": {}, "clocks": {}, "references": {}}
+    design = {"blocks": {}, "clocks": {}, "references": {}, "means": {}}
     for line in lines:
         if not line.strip():
             continue
@@ -96,6 +96,9 @@ def parse_design(lines, report):
             design[words[0]] = int(words[1])
         elif words[0] == "reference" and len(words) == 5 and words[3] == "mean_ps" and re.fullmatch(NUMBER, words[4]):
             design["references"][words[1]] = {"pin": words[2], "mean_ps": float(words[4])}
+        elif words[0] == "register_mean" and len(words) == 7 and words[3] == "mean_ps" and re.fullmatch(NUMBER, words[4]) \
+                and words[5] == "registers" and words[6].isdigit():
+            design["means"].setdefault(words[1], {})[words[2]] = (float(words[4]), int(words[6]))
         elif words[0] == "block" and len(words) == 3 and words[2].isdigit():
             design["blocks"][words[1]] = int(words[2])
         elif words[0] == "clock" and len(words) == 4 and words[2] == "period_ps" and re.fullmatch(NUMBER, words[3]):
@@ -389,6 +392,10 @@ def summary_lines(result):
             lines.append(f"{'':12} {clock}: skew setup {figures['setup']['skew_ps']:.2f} ps"
                          f" hold {figures['hold']['skew_ps']:.2f} ps,"
                          f" latency {low:.2f} to {high:.2f} ps")
+            means = session["design"]["means"].get(clock, {})
+            if means:
+                lines.append(f"{'':12} {clock}: mean arrival " + ", ".join(
+                    f"{group} {mean:.1f} ps" for group, (mean, _) in sorted(means.items())))
     for level, figures in result["utilization"].items():
         lines.append(f"{level}: utilization {100 * figures['utilization']:.1f}% "
                      f"({figures['cell_um2']:.0f} of {figures['core_um2']:.0f} um2)")

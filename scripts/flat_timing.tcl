@@ -125,6 +125,27 @@ foreach clock [all_clocks] {
   }
 }
 
+# Mean clock arrival of the top's own registers and of each partition's, side by side
+set means {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![regexp {^[0-9.]+$} $arrival]} {
+    continue
+  }
+  set group top
+  regexp {^([^/]+)/} [get_full_name $pin] -> group
+  set key [list [get_name [get_property $pin clocks]] $group]
+  if {![dict exists $means $key]} {
+    dict set means $key {0.0 0}
+  }
+  lassign [dict get $means $key] sum count
+  dict set means $key [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+}
+foreach key [lsort [dict keys $means]] {
+  lassign [dict get $means $key] sum count
+  puts $channel [format "register_mean %s %s mean_ps %.2f registers %d" {*}$key [expr {$sum / $count}] $count]
+}
+
 puts $channel "== annotation"
 foreach kind {unannotated partial} {
   set loaded [expr {[dict exists $missing $kind] ? [dict get $missing $kind] : {}}]
