@@ -35,9 +35,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# reference model
+# reference model, and the self-tests of the project's scripts
 ci-model:
-	/usr/bin/python3 -m pytest -q tests/model
+	/usr/bin/python3 -m pytest -q tests/model tests/scripts tests/test_cell_counts.py
 
 # function checks at each level, each run in its own folder
 CI_FUNCTION := lock,design,bench,coverage,mutants
