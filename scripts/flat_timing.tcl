@@ -133,7 +133,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     continue
   }
   set group top
-  regexp {^([^/]+)/} [get_full_name $pin] -> group
+  regexp {^([^/]+)/.*/} [get_full_name $pin] -> group
   set key [list [get_name [get_property $pin clocks]] $group]
   if {![dict exists $means $key]} {
     dict set means $key {0.0 0}
