@@ -64,6 +64,8 @@ LOG_LINES = (
     ("fillers", re.compile(r"\[INFO DPL-0001\] Placed (?P<inserted>\d+) filler instances")),
     ("taps", re.compile(r"\[INFO TAP-000[45]\] Inserted (?P<inserted>\d+) (endcaps|tapcells)")),
     ("clock_delay", re.compile(r"^\S+ clock pin at .* after (?P<inserted>\d+) delay buffers")),
+    ("clock_delay", re.compile(r"\[INFO RSZ-0026\] Removed (?P<removed>\d+) buffers")),
+    ("vt_swap", re.compile(r"^\S+: \S+ from \S+ to \S+, registers \S+ ps from the top's mean$")),
     ("vt_swap", re.compile(r"^.+ moved to LVT: (?P<resized>\d+)$")),
     ("vt_swap", re.compile(r"^\S+: \S+ to RVT, registers from")),
 )
