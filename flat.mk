@@ -23,3 +23,11 @@ check-flat:
 check-flat-partition:
 	$(FLAT_CHECK) --top hha_partition --final hha_partition=$(FLAT_PART_FINAL) \
 	  --sdc func=$(PART_SDC) --sdc shift=$(PART_SHIFT_SDC) --out $(FLAT)/hha_partition
+
+# B0: both routed B0 levels at 0.8 ns, with the SLVT cells' views
+.PHONY: check-flat-b0
+check-flat-b0:
+	LEFS='$(LEFS) $(B0_LEFS)' SLOW_LIBS='$(B0_SLOW_LIBS)' FAST_LIBS='$(B0_FAST_LIBS)' HHA_CORE_PERIOD_PS=$(B0_PERIOD) \
+	$(FLAT_CHECK) $(foreach lef,$(B0_LEFS),--lef $(lef)) --top hha_top --final hha_top=$(B0_TOP) \
+	  --lef $(B0_VIEWS_DIR)/hha_partition.lef --block hha_partition --instances '$(FLAT_INSTANCES)' \
+	  --final hha_partition=$(B0_PART) --sdc func=$(TOP_SDC) --sdc shift=$(TOP_SHIFT_SDC) --marker report.txt --out $(FLAT)/b0

@@ -38,11 +38,11 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def final_files(level, folder):
+def final_files(level, folder, marker="checks.json"):
     """The final stage's files of a level, which must all be there and from one run."""
     folder = Path(folder)
     files = {kind: folder / f"{level}.{kind}" for kind in ("v", "spef", "def")}
-    checks = folder / "checks.json"
+    checks = folder / marker
     missing = [str(path) for path in [*files.values(), checks] if not path.is_file() or path.stat().st_size == 0]
     if missing:
         raise CannotRun(f"{level}: missing or empty: {', '.join(missing)}")
@@ -411,6 +411,8 @@ def main():
     parser.add_argument("--instances", default="", help="instances of the block, by name")
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE")
     parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--marker", default="checks.json",
+                        help="the file that a level's last stage writes last (an ECO round: report.txt)")
     parser.add_argument("--lef", action="append", default=[], help="LEF files for the masters' sizes")
     parser.add_argument("--script", default="scripts/flat_timing.tcl")
     parser.add_argument("--run", required=True, help="tool command with {script} and {log} in it")
@@ -456,7 +458,7 @@ def check(args, result):
     levels = {}
     for item in args.final:
         level, _, folder = item.partition("=")
-        levels[level] = final_files(level, folder)
+        levels[level] = final_files(level, folder, args.marker)
     if args.top not in levels:
         raise CannotRun(f"no final folder given for {args.top}")
     instances = args.instances.split()
