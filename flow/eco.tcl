@@ -391,6 +391,8 @@ foreach change [lsort -index 0 $changes] {
 }
 close $channel
 
+# The extraction reads the layout with the SLVT cells' LEF too.
+set block_lefs [concat $block_lefs $::env(B0_LEFS)]
 extract_routed $dir/$level.spef
 
 # timing after the round, in both modes
