@@ -205,7 +205,10 @@ failing on a bad input and passing on a good one.
      - serious
      - Form the output stage's group at placement, after the scan swap, as
        the other groups are formed, or let the swap keep each flop's region.
-     - ``review_output_stage.py``, run 012 placed and final DEF
+       Tried in run 013: with the group formed after the swap, all 782 cells
+       went into the 10.8 um strip and global route overflowed there
+       (GRT-0116), so the strip is too narrow for the stage and its buses.
+     - ``review_output_stage.py``, run 012 placed and final DEF, run 013
      - open
    * - The gaps beside the keep-out are plain channels of 23.072 um.  The
        126.144 um centre column leaves x 207.36 to 230.43 and 310.43 to
@@ -290,11 +293,12 @@ failing on a bad input and passing on a good one.
        192 and 193 on the south and west edges and chains 208 to 211 and 215
        at x 408 to 459 um.
      - minor
-     - Either the specification follows the change, with the floorplan
-       check's rule for those ports, or the ports stay over the centre
-       column.
-     - ``check_floorplan.py`` on the next layout
-     - open
+     - The plan follows the change (Scan, clocks and clock gates), and the
+       floorplan check holds each of those ports within 20 um along the
+       edge of its end flop.  The specification's sentence on them stays as
+       written.
+     - ``check_floorplan.py``, run 013 (passes; run 012 fails it 41 times)
+     - fixed in the plan and check
    * - The plan is out of date.  It gives a 21.6 um row channel, a 532.224 x
        332.640 um die, pair regions 6 um short of the centre column and APB
        ports above the result ports.  Run 012 has 27.0 um, 540.864 x
@@ -302,6 +306,6 @@ failing on a bad input and passing on a good one.
        and the APB ports below the result ports.  The plan review's row on
        the row channel above also says 21.6 um.
      - minor
-     - Rewrite the plan's floorplan figures from run 012.
+     - The plan's floorplan figures now follow run 012 and 013.
      - Floorplan settings and placed DEF, run 012
-     - open
+     - fixed

@@ -555,7 +555,11 @@ Chains hold at most 400 flops.  A partition has 24 chains, which hold up to
 9,600 flops and so cover K = 96, and they carry about 300 flops each at
 K = 64.  The top has 20 chains on ``core_clk`` and 4 on ``apb_clk``, so no chain crosses
 domains.  Each partition's scan ports sit on the die edge beside its tuple
-port, and the top's chains use the north edge above the centre column.
+port.  The top's own flops lie in every channel, so each of its chains starts
+and ends at the die edge that a straight wire reaches from its ends, and its
+ports stand there level with its end flops (run 013).  The result FIFO's chains
+keep the north edge above the centre column, 12 um from their ends, while the
+chains of the west and east columns end on the south, west and east edges.
 
 Clock gates are ``hha_clock_gate`` cells, with the test enable on
 ``test_mode``:
@@ -676,11 +680,11 @@ Die and channels
 ~~~~~~~~~~~~~~~~
 
 The partition comes out of its floorplan script at 92.448 x 145.8 um, and the
-die at 532.224 x 332.640 um (1.6:1).  From west to east the die holds a
-10.8 um strip, P0, an 11.7 um channel, P1, the 117.5 um centre column, P2, an
+die at 540.864 x 338.040 um (1.6:1).  From west to east the die holds a
+10.8 um strip, P0, an 11.7 um channel, P1, the 126.144 um centre column, P2, an
 11.7 um channel, P3 and a 10.8 um strip on the east edge.  From south to north
 it holds a 7.6 um strip for the south channels' port cells, the bottom row,
-the 21.6 um row channel, the top row and the 11.9 um north channel.  The
+the 27.0 um row channel, the top row and the 11.9 um north channel.  The
 centre column takes whatever width keeps the die at 1.6:1.
 
 The vertical channels, the edge strips and the north channel are plain
@@ -688,11 +692,14 @@ channels of at most 12 um.  The row channel is not: it holds the pair and
 chain adders and the control registers of all eight partitions, and every
 merge net of one half runs along it.  At 12 um it overflowed at global route
 by about 40,000 tracks even with the merge pins spread along the partition
-edge, and at 21.6 um it routes (run 007).
+edge.  At 21.6 um it routed in run 007, but once the top's logic had grown
+global route overflowed there by 3,222 tracks, and at 27.0 um it routes
+(runs 011 to 013).  Most of that width is wiring: its cells fill 14.5% of its
+rows (run 012).
 
 .. code-block:: text
 
-  y=332.6 +---------------------------------------------------------------------+
+  y=338.0 +---------------------------------------------------------------------+
           |  north channel: tuple, scan and APB ports, APB bus to the east edge  |
   y=320.8 |  +--------+  +--------+             +--------+  +--------+  +----+  |
           |  |   P0   |  |   P1   |   centre    |   P2   |  |   P3   |  |out |  |
@@ -717,12 +724,11 @@ edge, and at 21.6 um it routes (run 007).
    * - Bottom row
      - P4 to P7 in MX, tuple and scan pins on their south edges at the die edge
    * - Row channel
-     - 21.6 um between the rows.  Each pair adder and the control registers
+     - 27.0 um between the rows.  Each pair adder and the control registers
        of its two partitions lie along the whole partition edge, where the
        merge pins are.  The west and east chain adders share the region of
        the pair next to the centre column (P1 and P5, P2 and P6), and the
-       pair regions stop 6 um short of the centre column, where all the nets
-       of a half leave the channel.
+       pair regions reach the centre column.
    * - North channel
      - 11.9 um between the top row and the die edge, carrying the APB bus
        and the link from the result FIFO to the output stage
@@ -734,9 +740,12 @@ edge, and at 21.6 um it routes (run 007).
        the centre chain adder, the result FIFO at its north end, query
        control and the APB registers
    * - East strip
-     - The output stage (skid and result register, about 780 cells) beside
-       P3 at the north end, with the result ports on the east edge beside it
-       and the APB ports above them
+     - The output stage's region (skid and result register, about 780
+       cells) beside P3 at the north end, with the result ports on the east
+       edge beside it and the APB ports below them.  Its flops leave the
+       region at the scan swap and are placed about 100 um west, in the
+       north channel over the P2 and P3 gap (design review, Top floorplan
+       as built)
    * - Edge strips by the tuple ports
      - Each channel's reset synchronizer and transfer tap, which gate
        ``tready`` and feed ``TUPLE_COUNT``, next to the channel's ports
@@ -750,8 +759,11 @@ the channel and the pair adder takes its two inputs straight across.
 the top clock tree is balanced to the eight partition clock pins by the
 insertion delay that the partition's timing view gives.  The tuple inputs are
 timed from the mean clock arrival at the top's registers but captured inside
-the partitions, so small buffers (BUFx2, about 25 ps each) at each partition
-clock pin bring the partition's registers to within one step of that mean.
+the partitions, so one or two buffers at each partition clock pin bring the
+partition's registers to that mean.  Each takes the size from BUFx2 to BUFx8
+and the threshold voltage (LVT or RVT) that brings the partition nearest the
+mean, from about 20 to 45 ps at SS, first on estimated wires at the clock
+tree stage and again on the routed, extracted wires (run 013).
 Clocked earlier, the tuple inputs lose setup ps for ps; clocked a whole clock
 buffer later, they need hold buffers at the top, which flat timing then
 misses (run 011).  After routing, the port and hold buffers of the tuple
