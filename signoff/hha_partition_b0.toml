@@ -76,6 +76,8 @@ model = ["models/fakeregfile_64x64.v"]
 
 # 1.6 mW per 128x64 macro; at 68 entries the payload uses 128x64 files too, so no 64x64 is placed
 [power]
+# The workload runs the core clock at the B0 period
+workload = "test=workload,cases=workload +period_ns=0.8"
 macro_mw.fakeregfile_128x64 = 1.6
 
 [[inserted]]

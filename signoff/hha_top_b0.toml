@@ -35,6 +35,10 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
 
+[power]
+# The workload runs the core clock at the B0 period
+workload = "test=workload,cases=workload +period_ns=0.8"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
