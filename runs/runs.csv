@@ -33,3 +33,10 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 012,f38feb0,hha_partition,signoff (routed),833.333,19.7,0.0,9.4,0,0,36612,13479,SIGNOFF PASS; record written
 012,f540fee,hha_top,B0 ECO round 1,800,12.0,0.0,5.5,0,0,30223,182834,315 SLVT swaps (0.62%); 2 nets routed again
 012,f540fee,hha_top,B0 signoff (slack only),800,-0.009,-0.009,-6.6,0,0,30223,182834,same hold misses as A0
+013,5023a01,hha_partition,final (routed),833.333,18.7,0.0,9.4,0,0,46841,7042.8,layout as run 012; routed wires extracted by OpenROAD with the kit's via resistances; sign-off +19.7 / +9.4 ps
+013,5023a01,hha_top,placement,833.333,43.0,0.0,,,,37388,5595.1,scan ports beside their chain ends
+013,5023a01,hha_top,final (routed),833.333,9.6,0.0,7.7,0,0,49170,6688.4,delay buffers sized and trimmed on routed wires; sign-off +10.6 / +7.8 ps
+013,5023a01,flat,final (routed),833.333,9.9,0.0,3.8,0,0,423898,63031.0,register means 519.1 ps (top) and 526.8 ps (partitions) at SS
+013,77f75dd,hha_partition,B0 ECO round 1,800,19.9,0.0,9.4,0,0,46841,,347 SLVT swaps (0.74%); from -14.6 ps; proved equal to the RTL and to A0
+013,77f75dd,hha_top,B0 ECO round 1,800,17.9,0.0,7.7,0,0,49170,,97 SLVT swaps (0.20%); from -23.7 ps; proved equal to the RTL and to A0
+013,77f75dd,flat,B0 ECO round 1,800,9.0,0.0,3.8,0,0,423898,,make check-flat-b0

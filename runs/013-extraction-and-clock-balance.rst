@@ -1,0 +1,209 @@
+Run 013: routed extraction as sign-off reads it, partition clock balance, scan ports
+=====================================================================================
+
+Run 012 left the top with hold misses that only sign-off saw.  On the same
+layout the flow's final stage gave +9.8 ps of hold at FF and the sign-off
+command gave -5.9 ps.  With the command's parasitics read in, the flow's timer
+agreed with it, so we looked at the extraction itself.  The command extracts
+in OpenROAD after giving every cut layer the kit's via resistance (17.2 ohm
+a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7).  The technology LEF
+gives the cuts none, and the router's own extraction takes no resistance from
+the database, so every via was free in the flow.  Setting the resistances in
+the router's session changed nothing (top mean arrival 522.0 ps before and
+after), and reading the resistances from the LEF moved it by 0.7 ps.
+
+The flow now writes the routed layout as DEF and extracts it in OpenROAD with
+the kit's via resistances (``flow/extract.tcl``, 5023a01).  On run 012's top
+that gives the command's clock arrivals to 0.1 ps (top mean 537.7 ps, u_part2
+clock pin 283.5 ps, both as the command reads them).  The route stage
+extracts this way, trims the partition clocks and repairs hold below 3 ps in
+each mode, and the router mends what a round touched.  The final stage and
+the partition's views read the same extraction.
+
+Flow against sign-off
+---------------------
+
+Worst slack in ps, the flow's final stage against the command on the same
+layout (functional mode; shift mode hold equals it, shift setup has over
+3.6 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - partition, run 012 (flow / command)
+     - 13.0 / 19.7
+     - 23.0 / 23.8
+     - 165.1 / 167.0
+     - 9.7 / 9.4
+   * - partition, run 013
+     - 18.7 / 19.7
+     - 23.8 / 23.8
+     - 166.3 / 167.0
+     - 9.4 / 9.4
+   * - top, run 012
+     - 5.9 / -3.3
+     - n/a / n/a
+     - n/a / n/a
+     - 9.8 / -5.9
+   * - top, run 013 (5023a01)
+     - 9.6 / 10.6
+     - 18.3 / 18.2
+     - 186.7 / 188.7
+     - 7.7 / 7.8
+
+The partition's layout is unchanged from run 012 (its final DEF and netlist
+hash the same), because its hold was met on the new extraction and no round
+ran.  The residual is at most 1 ps at both levels, so the route stage repairs
+hold below 3 ps and keeps the 10 ps margin of the estimated stages.
+
+The 19 ps of run 012 came from the vias.  The top's tree reaches its own
+registers through eleven buffers, each leaf net dropping through a via stack
+to M1, while a partition's clock pin hangs four buffers down and the
+partition's own tree does the rest.  The top's registers therefore carry far
+more via resistance than the partitions' pins, and the flow, blind to it,
+balanced the two by wire alone.  With the vias counted the tree builder and the delay
+buffers see the same arrivals as sign-off, so no shallower feed was needed.
+
+Partition clock balance
+-----------------------
+
+The delay buffers at the partition clock pins were set at the clock tree
+stage from estimated wires.  Routed, the partitions' registers came 0 to 24 ps
+after the top's own mean (first try of this run).  Two causes showed up.
+Legal placement moved each new buffer by up to 27 ps of clock arrival from
+where it was made, and one BUFx2 step is 35 to 45 ps at SS, too coarse.  Each
+buffer is now placed at the width of a BUFx8 and then takes, from BUFx2 to
+BUFx8 in LVT or RVT, the cell that brings the partition nearest the top's
+mean.  Routed and extracted, the route stage picks the cell again (a size
+change is placed and routed again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition registers against the top's mean (ps, SS)
+     - u_part0
+     - u_part1
+     - u_part2
+     - u_part3
+     - u_part4
+     - u_part5
+     - u_part6
+     - u_part7
+   * - clock tree stage, one BUFx2 step (first try)
+     - +26.2
+     - +8.1
+     - +17.1
+     - +5.7
+     - +27.4
+     - +10.0
+     - +17.4
+     - +4.7
+   * - routed, before the trim (5023a01)
+     - +1.2
+     - -8.4
+     - +3.7
+     - +1.1
+     - +1.5
+     - +0.5
+     - +4.2
+     - +1.4
+   * - final (5023a01)
+     - +1.3
+     - -8.5
+     - +3.7
+     - +1.1
+     - +1.8
+     - +0.4
+     - +4.3
+     - +1.4
+
+u_part1 ends 8.5 ps early, since its buffer is already the slowest cell
+(BUFx2 in RVT).  The top's mean in this table includes the APB registers
+(189 of 8,059, clocked about 270 ps earlier), which puts it 5.6 ps below
+the mean of the core clock's registers alone that the port budgets use.  A
+try that took the core clock only (this run, not kept) balanced all but
+u_part1 within 1 ps but missed flat setup by 3.7 ps on ``result_tready``
+into the output stage, whose paths carry three hold buffers.  The output
+stage's flops lie about 100 um from the result ports (below), so that path is
+the next to mend.
+
+Scan ports
+----------
+
+The top's own chains start and end where their ports are.  After stitching,
+each chain is cut where its two ends lie nearest a die edge that a straight
+wire reaches past the partitions and the keep-out, and never after a flop it
+may not end on, and its ports move to that edge level with its end flops.
+The floorplan check now holds each such port within 20 um along the edge of
+its end flop; run 012's ports over the centre column fail it 41 times.  The
+fifo chains keep their ports on the north edge, 12 um from their ends.  The
+ends of chains 192 and 193 lie in the row channel, so their scan outputs are
+73 and 164 um from the west edge, and the APB chains end 150 um below the
+north edge.
+
+Output stage
+------------
+
+The floorplan puts the output stage in a region beside the result ports, but
+the scan swap at the floorplan makes every flop anew, and the new flops join
+no region (780 cells outside it in run 012).  Making the group after the swap
+put all 782 cells in the 10.8 um strip and global routing overflowed there
+(GRT-0116, this run), so the region stays as it was and the fault stays open.
+
+Unchecked
+---------
+
+The cell choice of the delay buffers and their trim were read on the slow
+corner only.  Flat timing and the command's checks at both corners are the
+test of the result.
+
+Cells
+-----
+
+``make cell-counts`` counts the standard cells of each stage (fillers, taps
+and register files apart) and what the flow added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Synthesis
+     - Placement
+     - Clock tree
+     - Final
+   * - hha_partition
+     - 36,612
+     - 39,806
+     - 46,199
+     - 46,841
+   * - hha_top
+     - 30,215
+     - 37,388
+     - 38,208
+     - 49,170
+   * - flat (8 partitions and the top)
+     - 323,111
+     - 355,836
+     - 407,800
+     - 423,898
+
+The specification's 320,000 cells as placed compare with 355,836.  In the
+partition the flow adds 521 port buffers, 3,152 repair buffers, 3,207 cells
+of rebuilt logic, 860 clock buffers and 4,896 hold buffers; at the top 1,680
+port buffers, 14,324 repair buffers (10,296 of them electrical repair at
+global route, on nets into and over the partitions), 521 clock buffers, 8
+delay buffers and 2,425 hold buffers.  Hold buffers are 9.8% of the flat
+cells.  Three quarters of the partition's (3,601) lead to scan inputs: the
+chains are stitched by place before the tree exists, and 3,462 of the 4,692
+links between flops on different leaf nets needed hold buffers, against none
+of the 3,320 links on one leaf net.  The functional hold repair mends them,
+since the scan input's hold check is timed with the enable held low, and the
+10 ps margin of the estimated stages takes the rest (803 buffers at global
+route in the partition, where no end missed).  Stitching the chains by leaf
+net after the tree, or a smaller margin now that routed hold agrees with
+sign-off, would save most of them; neither was tried.
