@@ -79,7 +79,11 @@ for info in list(out.layer_infos()):
         target = out.layer(info.layer, DRAWN)
         top_cell.shapes(target).insert(top_cell.shapes(source))
 
-out.write(out_file)  # noqa: F821
+# No time stamps, so a layout written again from the same DEF is the same file, and
+# sign-off's record of the file it judged still holds.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+out.write(out_file, options)  # noqa: F821
 print(f"wrote {out_file} with {sum(1 for _ in out.each_cell())} cells")  # noqa: F821
 if errors:
     raise SystemExit(1)
