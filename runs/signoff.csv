@@ -12,3 +12,31 @@ hha_partition,setup_slack_ns,0.019715
 hha_partition,synth_cells,36612
 hha_partition,timed_endpoints,36810
 hha_partition,wire_length_um,300919
+hha_partition_b0,bench_tuples_per_cycle,8
+hha_partition_b0,cell_area_um2,7042.83
+hha_partition_b0,core_area_um2,13478.9
+hha_partition_b0,die_area_um2,13478.9
+hha_partition_b0,excepted_endpoints,0
+hha_partition_b0,exceptions,4
+hha_partition_b0,hold_slack_ns,0.009424
+hha_partition_b0,period_ns,0.8
+hha_partition_b0,power_mw,49.8296
+hha_partition_b0,setup_slack_ns,0.020262
+hha_partition_b0,synth_cells,36612
+hha_partition_b0,timed_endpoints,36810
+hha_partition_b0,wire_length_um,300919
+hha_top,bench_tuples_per_cycle,8
+hha_top,cell_area_um2,6688.39
+hha_top,core_area_um2,182834
+hha_top,die_area_um2,182834
+hha_top,excepted_endpoints,768
+hha_top,exceptions,18
+hha_top,hold_slack_ns,0.007759
+hha_top,max_delays_ns,12.5
+hha_top,period_ns,0.833333
+hha_top,power_mw,18.5582
+hha_top,setup_slack_ns,0.010612
+hha_top,synth_cells,30215
+hha_top,timed_endpoints,37827
+hha_top,tuple_rate_gps,9.6
+hha_top,wire_length_um,561976

@@ -11,50 +11,53 @@ under the top (`hha_top`: the merge engine, query control and an APB4
 register port on its own clock).  Revision A0 targets 1.20 GHz and B0
 1.25 GHz by a timing ECO on the frozen A0 netlist.
 
-![Top level routed, run 012](doc/images/hha_top_routed.png)
+![Top level routed, run 013](doc/images/hha_top_routed.png)
 
-The top as routed in run 012: partitions P0 to P3 in the north row, P4 to P7
+The top as routed in run 013: partitions P0 to P3 in the north row, P4 to P7
 mirrored in the south row, the 27 um row channel between them with the pair
 and chain adders, the centre column with the merge engine and result FIFO,
-the output stage in the east strip beside P3, and the 80 x 60 um keep-out at
-the south edge.
+the output stage's region in the east strip beside P3, and the 80 x 60 um
+keep-out at the south edge.
 
 ## Targets and results
 
-Figures are from the runs named.  Run 012 is the layout of both levels from
-the scripts and constraints of commit f38feb0 (the partition's layout is the
-same as in runs 008 and 011), and its sign-off.  The B0 ECO on that layout is
-run 010 for the partition (commit c4310fa) and the top's round of run 012
-(commit f540fee).  The documents are at the commit that lands them.  The partition is **signed off at A0** (SIGNOFF PASS, run 012).  The top is
-**not signed off**: its whole run misses hold by 5.9 ps and setup by 3.3 ps, and
-its power and IR checks could not run on its configuration (they pass on their
-own since), as listed under open items.  B0 is not signed off at either level.
+Figures are from the runs named.  Run 013 is the layout of both levels from
+the scripts and constraints of commit 5023a01 (the partition's layout is the
+same as in runs 008 to 012), with its B0 rounds from commit 77f75dd, and the
+sign-off runs of the configurations at commit 72a8579.  The documents are at
+the commit that lands them.  The partition is **signed off at A0** (SIGNOFF
+PASS, run 013).  The top is **not signed off**: its whole run passes 28 checks
+and fails only `levels`, because the partition's GDS was written again from
+the same DEF after the partition's run, with a new time stamp (open items).
+B0: the partition is **signed off at B0** (SIGNOFF PASS, run 013); the top's
+B0 run is listed below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | 8 tuples a cycle (9.6 G/s at 1.20 GHz) | 8.00 tuples a cycle | bench workload run, sign-off `bench`, run 012 |
-| Functional bench, both levels | every run passes | 12 of 12 runs pass | sign-off `bench`, run 012 |
-| Coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, run 012 |
+| Throughput | 8 tuples a cycle (9.6 G/s at 1.20 GHz) | 8.00 tuples a cycle | bench workload run, sign-off `bench`, run 013 |
+| Functional bench, both levels | every run passes | 12 of 12 runs pass | sign-off `bench`, run 013 |
+| Coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, run 013 |
 | Mutants (partition) | 85% of 30 caught, 70% of 20 in control | 86.7% (26 of 30), control 75% | sign-off `mutants`, run 012 |
-| Mutants (top) | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 70% (14 of 20) | sign-off `mutants`, run 012 |
-| Partition size | about 37,000 cells | 36,612 cells synthesized (K = 68) | sign-off `size`, run 012 |
-| Top size | about 25,000 cells | 30,215 cells synthesized | sign-off `size`, run 012 |
+| Mutants (top) | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), control 70% (14 of 20) | sign-off `mutants`, run 013 |
+| Partition size | about 37,000 cells | 36,612 cells synthesized (K = 68) | sign-off `size`, run 013 |
+| Top size | about 25,000 cells | 30,215 cells synthesized | sign-off `size`, run 013 |
+| Cells as placed, flat | about 320,000 | 355,836 placed, 423,898 final (41,593 hold buffers, 9.8%), 323,111 synthesized | `make cell-counts`, run 013 |
 | Partition outline | 62% utilization at floorplan | 92.448 x 145.8 um | floorplan, `doc/plan.rst` |
-| Die | rectangle at 1.6:1 | 540.864 x 338.040 um (1.600) | run 012 |
-| Placed WNS at 0.833 ns | within 5% of the period (-42 ps) | partition -30.2 ps, top +10.4 ps | placement stage, run 012 |
-| Routed setup, A0, SS | no negative slack | partition +13.0 ps, top +5.9 ps | flow final stage, run 012 |
-| Routed hold, FF | no negative slack | partition +9.7 ps, top +9.8 ps | flow final stage, run 012 |
-| Router violations | none | 0 at both levels | run 012 |
-| Partition sign-off at A0 | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +19.7 ps SS, hold +9.4 ps FF), record written | `signoff run`, run 012 |
-| Top sign-off at A0 | SIGNOFF PASS | FAIL: 24 checks pass (DRC, LVS, crossings, gate simulation, mutants, equivalence among them); slack (hold -5.9 ps FF, setup -3.3 ps SS) and port skew (43 ps against 41.7) miss, power and IR could not run on its configuration (both pass on their own since) | `signoff run`, run 012 |
-| Flat timing across the hierarchy | no negative slack | -16.9 ps setup SS (the top's own input ports), +7.5 ps hold FF | `make check-flat`, run 012 |
-| Routed WNS at 0.8 ns, A0 layout | reported | partition -20.3 ps (TNS -116.3), top -26.7 ps (TNS -915.4) | `make b0-timing`, B0 round inputs, run 012 |
-| B0 ECO | 1.25 GHz, at most 3% of instances a round | partition +20.0 ps after 278 SLVT swaps (0.59%), top +12.0 ps after 315 (0.62%), hold +9.7 and +5.5 ps, both proved equal to the RTL | `make b0`, runs 010 and 012 |
-| B0 sign-off | SIGNOFF PASS at 1.25 GHz | partition: slack, frozen, sdc, clocks and electrical pass (+24.1 ps setup, +9.4 ps hold); top: frozen, electrical and sdc pass, slack misses setup by 0.009 ps and hold by 6.6 ps (18 ends, the same paths as A0), port skew as at A0 | `signoff run --only`, runs 010 and 012 |
+| Die | rectangle at 1.6:1 | 540.864 x 338.040 um (1.600) | run 013 |
+| Placed WNS at 0.833 ns | within 5% of the period (-42 ps) | partition -30.2 ps, top +43.0 ps | placement stage, run 013 |
+| Routed setup, A0, SS | no negative slack | partition +18.7 ps, top +9.6 ps (flow); +19.7 and +10.6 ps by the sign-off command | flow final stage and `signoff run`, run 013 |
+| Routed hold, FF | no negative slack | partition +9.4 ps, top +7.7 ps (flow); +9.4 and +7.8 ps by the sign-off command | flow final stage and `signoff run`, run 013 |
+| Router violations | none | 0 at both levels | run 013 |
+| Partition sign-off at A0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks (setup +19.7 ps SS, hold +9.4 ps FF, 49.2 mW), record written | `signoff run --record`, run 013 |
+| Top sign-off at A0 | SIGNOFF PASS | FAIL on `levels` alone: 28 checks pass (slack +10.6 ps setup SS and +7.8 ps hold FF, clocks and port skew, DRC, LVS, crossings, gate simulation, mutants, power, IR); the partition's GDS had been written again after its run | `signoff run --record`, run 013 |
+| Flat timing across the hierarchy, A0 | no negative slack | +9.9 ps setup SS, +3.8 ps hold FF; register means 519.1 ps (top) and 526.8 ps (partitions) at SS | `make check-flat`, run 013 |
+| B0 ECO | 1.25 GHz, at most 3% of instances | partition -14.6 to +19.9 ps after 347 SLVT swaps (0.74%), top -23.7 to +17.9 ps after 97 (0.20%), hold +9.4 and +7.7 ps; each proved equal to the RTL and to its A0 netlist | `make b0`, run 013 |
+| B0 sign-off | SIGNOFF PASS at 1.25 GHz | partition SIGNOFF PASS, 29 checks (setup +20.3 ps SS at 0.8 ns, hold +9.4 ps FF, 49.8 mW), record written; top: B0_TOP_ROW | `signoff run --record`, run 013 |
+| Flat timing, B0 at 0.8 ns | no negative slack | +9.0 ps setup SS, +3.8 ps hold FF | `make check-flat-b0`, run 013 |
 | Scan chains | at most 400 flops | 350 (partition), 393 (top) | scan shift check on the routed top |
-| SLVT share | at most 32% of cells | A0 0% at both levels; B0 0.2% (partition), 0.25% (top) | SLVT check |
-| Partition power, IR drop | 0.8% of the supply | 49.2 mW (estimate: typical-only register-file views), IR passes | sign-off `power`, `ir`, run 012 |
-| Top power, IR drop | 1.7% of the supply | 18.4 mW (estimate: the partitions count by their views), IR passes | `signoff run --only power,ir`, run 012 |
+| SLVT share | at most 32% of cells | A0 0% at both levels; B0 0.74% (partition) and 0.20% (top) of logic cells | `make b0-rounds`, run 013 |
+| Partition power, IR drop | 0.8% of the supply | 49.2 mW (estimate: typical-only register-file views), IR passes | sign-off `power`, `ir`, run 013 |
+| Top power, IR drop | 1.7% of the supply | 18.6 mW, IR drop 0.8% on VDD (estimate: the partitions' power is not counted, since their run did not match their GDS) | sign-off `power`, `ir`, run 013 |
 
 ## What is closed and what is open
 
@@ -62,59 +65,69 @@ Closed: the specification, interface and review table (`doc/`), the
 reference model, the whole RTL at full size, the self-checking testbench with
 coverage, constraints by mode, and the flow of both levels from synthesis to
 GDS with scan, clock trees, routing without violations and positive slack at
-the slow and fast corners in both modes.  Both levels place within the -42 ps
-goal.  CI takes both levels through detailed routing, runs the function
-checks with coverage and mutants, equivalence of the last netlist of each
-level, the early sign-off and the project's own checks.  The B0 ECO rounds
-are scripted stages on the routed A0 databases (`make b0`).
+the slow and fast corners in both modes.  The flow extracts routed wires as
+the sign-off command does, and its final slack lies within 1 ps of the
+command's at both levels (run 013).  Both levels place within the -42 ps goal.
+Flat timing passes at A0 and at B0.  The B0 ECO rounds are scripted stages on
+the routed A0 databases (`make b0`), each proved equal to the RTL and to its
+A0 netlist, with the rounds' table in `build/b0/rounds.csv`.  CI takes both
+levels through detailed routing, runs the function checks with coverage and
+mutants, equivalence of the last netlist of each level, the early sign-off,
+the project's own checks and the self-tests of its scripts.
 
 RTL freeze was declared at commit 54178cb.  One RTL change followed, with its
 reason from the top's placement report (commit 7016058): the register that
 drives each partition's reset pin now drives that pin alone, with a second
 register for the control registers beside it (function unchanged, bench and
 equivalence pass).  The outlines at 62% partition utilization are in
-`doc/plan.rst` under Floorplan.
+`doc/plan.rst` under Floorplan, and the locked limits carry them as goals.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- The top's A0 timing by the sign-off command (run 012): hold misses by
-  5.9 ps at the fast corner on 17 ends, the partition probe outputs of
-  `u_part1` into the pair adder `u_pair1`, and setup by 3.3 ps on
-  `scan_in[193]` into a scan input in functional mode.  The flow's own
-  final timing gave +9.8 ps hold and +5.9 ps setup.  Read with the sign-off
-  command's parasitics, the flow's timer gives the same -5.9 ps: that
-  extraction puts the pair adders' capture clock 19 ps later on the deep
-  branch of the top's tree, more than the flow's 10 ps hold margin.  The
-  next step is a hold round on the routed database from those parasitics.
-- The top's power and IR drop could not run in run 012: its configuration
-  gave a power to `fakeregfile_128x64`, which is inside the partition and no
-  macro of the top's layout.  The entry is gone, and power (18.4 mW, an estimate: the partitions count
-  only what their views give) and IR drop then pass on their own (`--only`).
-- Port skew at the top: `g_partition[1].u_ctrl.ctrl_tag[0]`, the first
-  register of scan chain 193, is clocked 43 to 47 ps from the mean, against
-  41.7 ps.
-- Flat timing misses setup by 16.9 ps on the top's own input ports: flat
-  timing counts their budgets from the mean of every register, about 23 ps
-  after the top's own mean, and the top leaves those paths 6 ps (run 011,
-  with 20 ps at the top, passed flat).
-- The top's sign-off record (`runs/signoff.csv` has the partition's only),
-  written by its first whole run that passes, and the top's `levels` check.
-  The partition's passing run of run 012 was on the same GDS, but a stopped
-  run emptied its report folder before the top's check read it.
-- B0: both ECO rounds are done and proved, but neither level has a whole B0
-  run.  The partition's B0 passes slack, frozen, sdc, clocks and electrical
-  (run 010); the top's B0 passes frozen and electrical and misses hold by
-  6.6 ps on the same pair adder paths, with setup at 0.0 ps.  A tighter
-  `[[timing.clock]]` period in a B0 configuration was seen not to bind the
-  command's sdc check (run 010), so B0 is timed at 0.8 ns by the mode
-  variable that sets the period in the constraints.
-- Mutant survivors, above the bar at both levels: at the partition a count
-  of 2^24 and more, a saturated counter and a hash row relabelled (which no
-  port shows); at the top about 98,000 tuples in one partition and an empty
-  bucket that the victim search cannot pick.  The top's bench takes 35.7 s of
-  its 40 s in twelve runs.
+- The top at A0 is not signed off.  Its whole run of run 013 passes 28
+  checks and fails `levels` alone: the partition's GDS was written again
+  from the same DEF after the partition's passing run, with a new time
+  stamp, so no partition run had judged that file.  The partition's whole run
+  is repeated on the present GDS, the GDS writer no longer stamps the time
+  (5d07b96), and the top's whole run must be repeated after it.  Without a
+  matching partition run the top's power (18.6 mW) and IR drop (0.8%) count
+  the partitions as 0 W, so they are estimates that leave out 8 x 49.2 mW.
+- The top's register means differ by 7.7 ps at SS in flat timing (519.1 ps
+  for the top's own registers, 526.8 ps for the partitions'), because the
+  delay buffers are set from the midpoint of the partition view's shortest
+  and longest clock paths, which lies below the mean of its registers, and
+  from a top mean that counts the APB registers.  Taking the mean from the
+  routed partition's registers and the core clock alone is the next change
+  (a try with the core clock alone missed flat setup by 3.7 ps, run 013).
+  u_part1 ends 8.5 ps early, since its one buffer is already the slowest.
+- The output stage's flops lie about 100 um from the result ports, outside
+  their region (the scan swap makes them anew); the region formed after the
+  swap overflowed global route in the 10.8 um strip (run 013).  The design
+  review lists this with the other floorplan findings: plain channels of
+  23 um beside the keep-out, a 27 um row channel that is mostly wiring, and
+  the top's power, which counts the partitions only by what their views state
+  (`doc/design_review.rst`, Top floorplan as built).
+- The ends of scan chains 192 and 193 lie in the row channel, so their scan
+  outputs are 73 and 164 um from the west edge, and the APB chains end 150 um
+  below the north edge.
+- Hold buffers are 9.8% of the flat cells, three quarters of the
+  partition's on scan links between leaf nets (run 013).  Stitching by leaf
+  net after the tree, or a smaller margin, is untried.
+- Mutant survivors, above the bar at both levels but without a better test
+  yet: at the partition a count of 2^24 and more, a saturated counter and a
+  hash row relabelled (which no port shows, run 012); at the top (run 013)
+  an occupancy bit of the victim scan inverted, the result port's reset of
+  `sent` held off, a reset constant of the query control's idle register and
+  a bit of the victim search's exclusion decode.  The top's bench took 44 s
+  in the whole runs of run 013, over the 40 s that keeps gate simulation and
+  mutants quick.
 - The reset guard of the RTL checks is written out in six modules; one
   shared check-enable module would serve.
+- The four-state reset check of the top's routed netlist watches
+  `scan_out`, which follows a chain's last flop and can stay unknown after
+  reset; the B0 variant of that check is kept out of `check-b0` for this.
+- Release 1.0 is not made: `signoff run --release` and the release run from
+  a clean checkout are still to run.
 
 `runs/` keeps the run table and a record of each run that decided something,
 with the report lines.  The pictures in `doc/images/` are copies of what
@@ -143,7 +156,7 @@ checks and flat timing (`make check-flat`).
 
 The flow needs the sign-off command `signoff`, which judges every level, and
 the tools listed in `tools/README.rst` (synthesis, place and route, simulation
-and equivalence), with OpenROAD for pictures, Verilator, KLayout, Python 3
+and equivalence), with OpenROAD for pictures and the extraction of routed wires, Verilator, KLayout, Python 3
 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`.  Tool specifics live in `tools/` only.
 
