@@ -52,7 +52,7 @@ B0 run is listed below.
 | Top sign-off at A0 | SIGNOFF PASS | FAIL on `levels` alone: 28 checks pass (slack +10.6 ps setup SS and +7.8 ps hold FF, clocks and port skew, DRC, LVS, crossings, gate simulation, mutants, power, IR); the partition's GDS had been written again after its run | `signoff run --record`, run 013 |
 | Flat timing across the hierarchy, A0 | no negative slack | +9.9 ps setup SS, +3.8 ps hold FF; register means 519.1 ps (top) and 526.8 ps (partitions) at SS | `make check-flat`, run 013 |
 | B0 ECO | 1.25 GHz, at most 3% of instances | partition -14.6 to +19.9 ps after 347 SLVT swaps (0.74%), top -23.7 to +17.9 ps after 97 (0.20%), hold +9.4 and +7.7 ps; each proved equal to the RTL and to its A0 netlist | `make b0`, run 013 |
-| B0 sign-off | SIGNOFF PASS at 1.25 GHz | partition SIGNOFF PASS, 29 checks (setup +20.3 ps SS at 0.8 ns, hold +9.4 ps FF, 49.8 mW), record written; top: B0_TOP_ROW | `signoff run --record`, run 013 |
+| B0 sign-off | SIGNOFF PASS at 1.25 GHz | partition SIGNOFF PASS, 29 checks (setup +20.3 ps SS at 0.8 ns, hold +9.4 ps FF, 49.8 mW), record written; top: its whole run of run 013 had not ended at this commit | `signoff run --record`, run 013 |
 | Flat timing, B0 at 0.8 ns | no negative slack | +9.0 ps setup SS, +3.8 ps hold FF | `make check-flat-b0`, run 013 |
 | Scan chains | at most 400 flops | 350 (partition), 393 (top) | scan shift check on the routed top |
 | SLVT share | at most 32% of cells | A0 0% at both levels; B0 0.74% (partition) and 0.20% (top) of logic cells | `make b0-rounds`, run 013 |
