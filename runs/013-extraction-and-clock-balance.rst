@@ -207,3 +207,83 @@ since the scan input's hold check is timed with the enable held low, and the
 route in the partition, where no end missed).  Stitching the chains by leaf
 net after the tree, or a smaller margin now that routed hold agrees with
 sign-off, would save most of them; neither was tried.
+
+Whole runs
+----------
+
+The partition was run whole first, with ``--record``, on this layout
+(configurations of 5023a01):
+
+.. code-block:: text
+
+   SIGNOFF PASS hha_partition: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   figures: ... power_mw=49.193 period_ns=0.83333 setup_slack_ns=0.019715
+   hold_slack_ns=0.009424 timed_endpoints=36810
+
+Then the top, whole and with ``--record`` (configurations of 72a8579, 3 h
+beside other runs):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  levels       0 of 1 items passed
+           fail hha_partition: no run of its own has judged this GDS
+   figures: ... power_mw=18.558 period_ns=0.83333 setup_slack_ns=0.010612
+   hold_slack_ns=0.007759 tuple_rate_gps=9.6
+   SIGNOFF FAIL hha_top (not signed off): 28 passed; failed: levels
+
+Between the partition's run and the top's, two rebuilds of the top had
+changed ``flow/lib.tcl``, so make redid the partition's stages too.  They gave
+the same DEF (its hash in the partition's report is that of today's DEF), but
+the GDS writer stamped the time into the file, so its hash changed and the
+partition's run no longer covered it.  The GDS is now written without time
+stamps and two writes from one DEF give the same file (5d07b96).  For the same
+reason the top's power counted each partition at 0 W (``macro_power_mw=0``),
+so its 18.6 mW and 0.8% IR drop leave out the partitions' 8 x 49.2 mW.  The
+partition's whole run is repeated on the present GDS, and the top must be run
+whole again after it.
+
+B0
+--
+
+``make b0`` on this A0 layout (77f75dd):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - A0 at 0.8 ns (setup SS)
+     - After round 1
+     - Hold FF
+     - SLVT swaps
+   * - hha_partition
+     - -14.6 ps (TNS -34.5)
+     - +19.9 ps
+     - +9.4 ps
+     - 347 (0.74%)
+   * - hha_top
+     - -23.7 ps (TNS -508.4)
+     - +17.9 ps
+     - +7.7 ps
+     - 97 (0.20%)
+
+Each round's netlist is proved equal to the RTL and, register by register,
+to its A0 netlist.  Flat timing of both B0 levels at 0.8 ns passes (setup
++9.0 ps SS, hold +3.8 ps FF).  The partition's B0 whole run first failed
+power, since the workload ran the clock at 0.833 ns; with the workload at
+0.8 ns (72a8579):
+
+.. code-block:: text
+
+   SIGNOFF PASS hha_partition_b0: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+   figures: ... power_mw=49.83 period_ns=0.8 setup_slack_ns=0.020262
+   hold_slack_ns=0.009424
