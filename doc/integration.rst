@@ -345,33 +345,34 @@ corner, where the flow's session holds both corners.  Both targets time A0.
 Run figures
 -----------
 
-This section holds no figures yet.  It is filled in from the hand-off run
-that is delivered, with that run's commit and the manifests' hashes, and from
-the B0 round table (``build/b0/rounds.csv``, written by ``make b0-rounds``).
-The repository's README gives the sign-off state of each revision.
+The hand-off folders have not been written from run 013's layouts yet
+(``make handoff`` was not run on them), so no manifest hashes are given here.
+The figures below come from the sign-off runs and the B0 round table of run
+013 (A0 layout from the scripts of 5023a01, B0 rounds from 77f75dd).  The
+README gives the sign-off state of each revision.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (hand-off run, commit)
-     - A0
-     - B0
-   * - Setup slack at SS, ``func``, each level
-     - (from the hand-off run)
-     - (from the hand-off run)
-   * - Hold slack at FF, ``func`` and ``shift``, each level
-     - (from the hand-off run)
-     - (from the hand-off run)
-   * - Partition clock latency, min and max at SS, TT and FF
-     - (from the hand-off run)
-     - (from the hand-off run)
-   * - Instances touched by the ECO rounds, each level
+   * - Figure (run 013)
+     - A0 (0.833 ns)
+     - B0 (0.8 ns)
+   * - Setup slack at SS, ``func``, partition and top (sign-off)
+     - +19.7 ps and +10.6 ps
+     - +20.3 ps and the top's B0 run below
+   * - Hold slack at FF, ``func`` and ``shift``, partition and top (sign-off)
+     - +9.4 ps and +7.8 ps
+     - +9.4 ps and the top's B0 run below
+   * - Partition clock latency from its views, shortest and longest path
+     - SS 227.5 to 310.3 ps, TT 169.3 to 228.4 ps, FF 137.3 to 183.4 ps
+     - the same (B0 keeps A0's tree)
+   * - Instances touched by the ECO round
      - none
-     - (from the round table)
-   * - SLVT share of the cells, each level
-     - (from the round table)
-     - (from the round table)
-   * - Power, partition and top (top estimated)
-     - (from the hand-off run)
-     - (from the hand-off run)
+     - partition 347 of 46,851 (0.74%), top 97 of 49,178 (0.20%)
+   * - SLVT share of the logic cells
+     - 0% at both levels
+     - partition 0.74%, top 0.20%
+   * - Power (top estimated, partitions not counted)
+     - partition 49.2 mW, top 18.6 mW
+     - partition 49.8 mW
