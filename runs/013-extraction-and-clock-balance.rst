@@ -287,3 +287,33 @@ power, since the workload ran the clock at 0.833 ns; with the workload at
    rebuilt, levels, faults, record
    figures: ... power_mw=49.83 period_ns=0.8 setup_slack_ns=0.020262
    hold_slack_ns=0.009424
+
+Partition again, and IR drop at the top
+---------------------------------------
+
+With the GDS streamed again without time stamps, the partition's whole run
+repeats its pass on the present file (SIGNOFF PASS, 28 checks, same figures).
+The top's ``levels``, ``power`` and ``ir`` then ran on their own
+(``--only``, its own report folder):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+           note: each hha_partition counts with the 49.19 mW of its own run
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.1107 % (at most 1.7), 14.8 mV at u_part5 (161.136, 111.736)
+           fail drop/VSS: 2.1961 % (at most 1.7), 15.4 mV at u_part5 (161.136, 112.947)
+   FAIL  levels       1 of 2 items passed
+           fail pending/*: nothing fails under the pending row hha_top:levels
+
+``levels`` passes (the pending row was then removed), and IR drop misses as
+the floorplan review foresaw.  The top's B0 whole run, whose partition run
+matched its GDS throughout, reads the same: 2.14% on VDD and 2.22% on VSS.
+The eight partitions draw about 400 mW through a grid that was checked only
+against the top's own 18.6 mW.  The worst point lies inside u_part5, so the
+top's straps over the south-west partitions, or its feed points, must grow.
+
+The top's B0 whole run also failed ``slack`` and ``clocks`` on pending rows of
+run 012 under which nothing fails any more: the run read the pending list at
+its start, just before those rows were removed.  Every timing item of it
+passed (setup and hold at both corners and modes, port skew).

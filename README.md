@@ -49,7 +49,7 @@ B0 run is listed below.
 | Routed hold, FF | no negative slack | partition +9.4 ps, top +7.7 ps (flow); +9.4 and +7.8 ps by the sign-off command | flow final stage and `signoff run`, run 013 |
 | Router violations | none | 0 at both levels | run 013 |
 | Partition sign-off at A0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks (setup +19.7 ps SS, hold +9.4 ps FF, 49.2 mW), record written | `signoff run --record`, run 013 |
-| Top sign-off at A0 | SIGNOFF PASS | FAIL on `levels` alone: 28 checks pass (slack +10.6 ps setup SS and +7.8 ps hold FF, clocks and port skew, DRC, LVS, crossings, gate simulation, mutants, power, IR); the partition's GDS had been written again after its run | `signoff run --record`, run 013 |
+| Top sign-off at A0 | SIGNOFF PASS | FAIL: the whole run passes 28 checks (slack +10.6 ps setup SS and +7.8 ps hold FF, clocks and port skew, DRC, LVS, crossings, gate simulation, mutants) and fails `levels` on the rewritten partition GDS; with the partition run again, `levels` passes and IR drop misses (2.11%, 2.20% against 1.7%) | `signoff run --record` and `--only levels,power,ir`, run 013 |
 | Flat timing across the hierarchy, A0 | no negative slack | +9.9 ps setup SS, +3.8 ps hold FF; register means 519.1 ps (top) and 526.8 ps (partitions) at SS | `make check-flat`, run 013 |
 | B0 ECO | 1.25 GHz, at most 3% of instances | partition -14.6 to +19.9 ps after 347 SLVT swaps (0.74%), top -23.7 to +17.9 ps after 97 (0.20%), hold +9.4 and +7.7 ps; each proved equal to the RTL and to its A0 netlist | `make b0`, run 013 |
 | B0 sign-off | SIGNOFF PASS at 1.25 GHz | partition SIGNOFF PASS, 29 checks (setup +20.3 ps SS at 0.8 ns, hold +9.4 ps FF, 49.8 mW), record written; top: its whole run of run 013 had not ended at this commit | `signoff run --record`, run 013 |
@@ -57,7 +57,7 @@ B0 run is listed below.
 | Scan chains | at most 400 flops | 350 (partition), 393 (top) | scan shift check on the routed top |
 | SLVT share | at most 32% of cells | A0 0% at both levels; B0 0.74% (partition) and 0.20% (top) of logic cells | `make b0-rounds`, run 013 |
 | Partition power, IR drop | 0.8% of the supply | 49.2 mW (estimate: typical-only register-file views), IR passes | sign-off `power`, `ir`, run 013 |
-| Top power, IR drop | 1.7% of the supply | 18.6 mW, IR drop 0.8% on VDD (estimate: the partitions' power is not counted, since their run did not match their GDS) | sign-off `power`, `ir`, run 013 |
+| Top power, IR drop | 1.7% of the supply | misses: with each partition at its own run's 49.2 mW, IR drop 2.11% on VDD and 2.20% on VSS at u_part5; the whole run, which counted the partitions at 0 W, read 18.6 mW and 0.8% | `signoff run --only levels,power,ir` and the whole run, run 013 |
 
 ## What is closed and what is open
 
@@ -87,11 +87,17 @@ Open:
 - The top at A0 is not signed off.  Its whole run of run 013 passes 28
   checks and fails `levels` alone: the partition's GDS was written again
   from the same DEF after the partition's passing run, with a new time
-  stamp, so no partition run had judged that file.  The partition's whole run
-  is repeated on the present GDS, the GDS writer no longer stamps the time
-  (5d07b96), and the top's whole run must be repeated after it.  Without a
-  matching partition run the top's power (18.6 mW) and IR drop (0.8%) count
-  the partitions as 0 W, so they are estimates that leave out 8 x 49.2 mW.
+  stamp, so no partition run had judged that file.  The GDS writer no longer
+  stamps the time (5d07b96), and the partition's whole run on the present GDS
+  passes again (SIGNOFF PASS, run 013).  That run of the top counted the
+  partitions as 0 W (18.6 mW, IR drop 0.8%).
+- IR drop at the top misses once the partitions count.  With each partition
+  at its own run's power the top's B0 whole run reads 2.14% on VDD and 2.22%
+  on VSS against 1.7%, worst at u_part5 (161.1, 111.7 um), and the A0 top
+  (`--only levels,power,ir`) 2.11% and 2.20%, where `levels` now passes.  The partitions draw about 400 mW
+  through the top's M7 to M9 grid and its 27 pin shapes on M9, which were
+  sized for the top's own 18.6 mW.  The top's grid or its feed points must
+  grow, and the top be run whole again after it (about 3 h).
 - The top's register means differ by 7.7 ps at SS in flat timing (519.1 ps
   for the top's own registers, 526.8 ps for the partitions'), because the
   delay buffers are set from the midpoint of the partition view's shortest
