@@ -317,3 +317,14 @@ The top's B0 whole run also failed ``slack`` and ``clocks`` on pending rows of
 run 012 under which nothing fails any more: the run read the pending list at
 its start, just before those rows were removed.  Every timing item of it
 passed (setup and hold at both corners and modes, port skew).
+
+The top's B0 whole run ended:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   figures: ... power_mw=417.93 period_ns=0.8 setup_slack_ns=0.017778
+   hold_slack_ns=0.007759 tuple_rate_gps=10
+   SIGNOFF FAIL hha_top_b0 (not signed off): 27 passed; failed: ir, slack,
+   clocks

@@ -40,3 +40,18 @@ hha_top,synth_cells,30215
 hha_top,timed_endpoints,37827
 hha_top,tuple_rate_gps,9.6
 hha_top,wire_length_um,561976
+hha_top_b0,bench_tuples_per_cycle,8
+hha_top_b0,cell_area_um2,6688.39
+hha_top_b0,core_area_um2,182834
+hha_top_b0,die_area_um2,182834
+hha_top_b0,excepted_endpoints,768
+hha_top_b0,exceptions,18
+hha_top_b0,hold_slack_ns,0.007759
+hha_top_b0,max_delays_ns,12.4
+hha_top_b0,period_ns,0.8
+hha_top_b0,power_mw,417.931
+hha_top_b0,setup_slack_ns,0.017778
+hha_top_b0,synth_cells,30215
+hha_top_b0,timed_endpoints,37827
+hha_top_b0,tuple_rate_gps,10
+hha_top_b0,wire_length_um,561976

@@ -52,7 +52,7 @@ B0** too (SIGNOFF PASS, run 013).
 | Top sign-off at A0 | SIGNOFF PASS | FAIL: the whole run passes 28 checks (slack +10.6 ps setup SS and +7.8 ps hold FF, clocks and port skew, DRC, LVS, crossings, gate simulation, mutants) and fails `levels` on the rewritten partition GDS; with the partition run again, `levels` passes and IR drop misses (2.11%, 2.20% against 1.7%) | `signoff run --record` and `--only levels,power,ir`, run 013 |
 | Flat timing across the hierarchy, A0 | no negative slack | +9.9 ps setup SS, +3.8 ps hold FF; register means 519.1 ps (top) and 526.8 ps (partitions) at SS | `make check-flat`, run 013 |
 | B0 ECO | 1.25 GHz, at most 3% of instances | partition -14.6 to +19.9 ps after 347 SLVT swaps (0.74%), top -23.7 to +17.9 ps after 97 (0.20%), hold +9.4 and +7.7 ps; each proved equal to the RTL and to its A0 netlist | `make b0`, run 013 |
-| B0 sign-off | SIGNOFF PASS at 1.25 GHz | partition SIGNOFF PASS, 29 checks (setup +20.3 ps SS at 0.8 ns, hold +9.4 ps FF, 49.8 mW), record written; top: every timing item passes at 0.8 ns and IR drop misses (2.14% and 2.22%); the run also failed on pending rows of run 012 that it read at its start | `signoff run --record`, run 013 |
+| B0 sign-off | SIGNOFF PASS at 1.25 GHz | partition SIGNOFF PASS, 29 checks (setup +20.3 ps SS at 0.8 ns, hold +9.4 ps FF, 49.8 mW), record written; top: SIGNOFF FAIL, 27 checks pass (setup +17.8 ps SS at 0.8 ns, hold +7.8 ps FF, port skew, DRC, LVS, levels, goals with 10 G tuples/s), IR drop misses (2.14% and 2.22%, 417.9 mW with the partitions), and slack and clocks failed only on run 012's pending rows, which it read at its start | `signoff run --record`, run 013 |
 | Flat timing, B0 at 0.8 ns | no negative slack | +9.0 ps setup SS, +3.8 ps hold FF | `make check-flat-b0`, run 013 |
 | Scan chains | at most 400 flops | 350 (partition), 393 (top) | scan shift check on the routed top |
 | SLVT share | at most 32% of cells | A0 0% at both levels; B0 0.74% (partition) and 0.20% (top) of logic cells | `make b0-rounds`, run 013 |
