@@ -154,7 +154,7 @@ these use and runs `make ci`.  On commit 6f6cf60, `.ci/run` from a clean clone
 with an empty HOME passed all six steps in 54 minutes, and its layout of both
 levels gave the same final slack as run 008.  On commit 7e760ed (run 012's
 scripts), `.ci/run` from a clean clone with an empty HOME passed all six steps
-in 52 minutes.  `make b0` runs the B0 ECO round of
+in 52 minutes, and on commit 72a8579 (run 013's scripts) in 57 minutes beside other runs.  `make b0` runs the B0 ECO round of
 each level on its routed A0 database, with the B0 views, GDS, equivalence and
 SLVT checks.  `make signoff` rebuilds every level to GDS, runs the sign-off
 command whole on each, does the same for B0, and then runs the project's own
