@@ -25,7 +25,10 @@ Figures are from the runs named.  Run 013 is the layout of both levels from
 the scripts and constraints of commit 5023a01 (the partition's layout is the
 same as in runs 008 to 012), with its B0 rounds from commit 77f75dd, and the
 sign-off runs of the configurations at commit 72a8579.  The documents are at
-the commit that lands them.  The partition is **signed off at A0** (SIGNOFF
+the commit that lands them.  The partition's repeated A0 run and the top's
+`--only levels,power,ir` run judged GDS streamed by the writer of 5d07b96,
+which stamps no time.  The verdict lines of every sign-off run of run 013 are
+in `runs/013-signoff-verdicts.txt`.  The partition is **signed off at A0** (SIGNOFF
 PASS, run 013).  The top is **not signed off** at A0 or B0: its timing, DRC,
 LVS and the rest pass, but IR drop misses once the partitions' power counts
 (2.11% and 2.20% against 1.7%), and its A0 whole run also failed `levels` on a
@@ -57,7 +60,7 @@ B0** too (SIGNOFF PASS, run 013).
 | Scan chains | at most 400 flops | 350 (partition), 393 (top) | scan shift check on the routed top |
 | SLVT share | at most 32% of cells | A0 0% at both levels; B0 0.74% (partition) and 0.20% (top) of logic cells | `make b0-rounds`, run 013 |
 | Partition power, IR drop | 0.8% of the supply | 49.2 mW (estimate: typical-only register-file views), IR passes | sign-off `power`, `ir`, run 013 |
-| Top power, IR drop | 1.7% of the supply | misses: with each partition at its own run's 49.2 mW, IR drop 2.11% on VDD and 2.20% on VSS at u_part5; the whole run, which counted the partitions at 0 W, read 18.6 mW and 0.8% | `signoff run --only levels,power,ir` and the whole run, run 013 |
+| Top power, IR drop | 1.7% of the supply | misses: with each partition at its own run's 49.2 mW (412.1 mW in all), IR drop 2.11% on VDD and 2.20% on VSS at u_part5; the whole run, which counted the partitions at 0 W, read 18.6 mW and 0.8% | `signoff run --only levels,power,ir` and the whole run, run 013 |
 
 ## What is closed and what is open
 
@@ -138,7 +141,8 @@ Open:
 `runs/` keeps the run table and a record of each run that decided something,
 with the report lines.  The pictures in `doc/images/` are copies of what
 `make pictures` draws from each level's DEF (the routed partition at
-`FLOW_PICTURE_WIDTH=700`).
+`FLOW_PICTURE_WIDTH=700`).  The top's is from run 013; the partition's is
+from run 008, whose layout run 013 keeps (same final DEF).
 
 ## Building and checking
 
