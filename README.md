@@ -142,7 +142,7 @@ Open:
 with the report lines.  The pictures in `doc/images/` are copies of what
 `make pictures` draws from each level's DEF (the routed partition at
 `FLOW_PICTURE_WIDTH=700`).  The top's is from run 013; the partition's is
-from run 008, whose layout run 013 keeps (same final DEF).
+from run 009, whose layout runs 011 to 013 keep.
 
 ## Building and checking
 
