@@ -40,3 +40,8 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 013,77f75dd,hha_partition,B0 ECO round 1,800,19.9,0.0,9.4,0,0,46841,,347 SLVT swaps (0.74%); from -14.6 ps; proved equal to the RTL and to A0
 013,77f75dd,hha_top,B0 ECO round 1,800,17.9,0.0,7.7,0,0,49170,,97 SLVT swaps (0.20%); from -23.7 ps; proved equal to the RTL and to A0
 013,77f75dd,flat,B0 ECO round 1,800,9.0,0.0,3.8,0,0,423898,,make check-flat-b0
+013,5023a01,hha_partition,signoff (whole),833.333,19.7,0.0,9.4,0,0,36612,13479,SIGNOFF PASS 28 checks; repeated on the GDS of 5d07b96 with the same result
+013,5023a01,hha_top,signoff (whole),833.333,10.6,0.0,7.8,0,0,30215,182834,SIGNOFF FAIL on levels alone (re-streamed partition GDS); partitions counted at 0 W
+013,5d07b96,hha_top,signoff (levels power ir only),833.333,,,,,,30215,182834,levels passes; IR drop 2.11% VDD and 2.20% VSS against 1.7% with 412.1 mW
+013,77f75dd,hha_partition_b0,signoff (whole),800,20.3,0.0,9.4,0,0,36612,13479,SIGNOFF PASS 29 checks
+013,77f75dd,hha_top_b0,signoff (whole),800,17.8,0.0,7.8,0,0,30215,182834,SIGNOFF FAIL: IR drop 2.14% and 2.22% with 417.9 mW; slack and clocks only on stale pending rows
