@@ -175,6 +175,16 @@ $(eval $(call stage_inputs,$(TOP)/floorplan,$(TOP)/synth/hha_top.v $(TOP_FLOW) \
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs.sha
 	$(call pnr,flow/hha_top/floorplan.tcl,$(@D)/floorplan.log)
 
+# Static drop of the top's grid on the floorplan, the partitions at their B0 sign-off power
+# (run 013), the higher of the two revisions: a check of the grid before placement.
+PARTITION_MW := 49.83
+.PHONY: ir-estimate-top
+ir-estimate-top: $(TOP)/ir_estimate/ir.txt
+$(TOP)/ir_estimate/ir.txt: $(TOP)/floorplan/floorplan.odb flow/hha_top/ir_estimate.tcl
+	mkdir -p $(@D)
+	FLOW_PARTITION_MW=$(PARTITION_MW) $(call pnr,flow/hha_top/ir_estimate.tcl,$(@D)/ir_estimate.log)
+	grep -A9 'IR report' $(@D)/ir_estimate.log > $@
+
 $(eval $(call stage_inputs,$(TOP)/place,$(TOP)/floorplan/floorplan.odb $(TOP_FLOW) \
   flow/hha_top/place.tcl,$(PNR_VERSION) $(LAYOUT_DONT_USE) $(THREADS)))
 $(TOP)/place/place.odb: $(TOP)/place/inputs.sha

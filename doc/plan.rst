@@ -801,6 +801,24 @@ taken at 1.6 mW per ``fakeregfile_128x64`` and 1.0 mW per
 of the block.  The cell power comes from the activity of the workload run.
 SLVT stays at or below 32% of the cells at each level, in A0 and B0.
 
+The top's grid, as built: M1 and M2 rails and M5 and M6 straps at 5.4 um in
+the channels, M7 straps of 0.544 um at 10.8 um over the whole die, and M8 and
+M9 straps of 1.6 um at 10 um, each pitch holding one VDD and one VSS strap.
+The eight partitions draw about 95% of the die's power through their M6 pins,
+so the path from M9 down to those pins sets the drop: with M7 at 21.6 um and
+M8 and M9 at 20 um the top dropped 2.11% (VDD) and 2.20% (VSS) with every M9
+strap as a feed (run 013), over the top's share.  M8 and M9 carry no signal,
+and M7 was 2.2% used by signals at global route (run 013), so the denser
+straps cost no routing.  The top's supply pins are its bump pads: one pad of
+16 um on the nearest M9 strap of its net at each bump site, VDD sites on a
+40 um square grid and VSS sites half a pitch away in both directions, so that
+the chip's bumps, at 40 um per rail, land on the pins and sign-off feeds the
+grid only there.  The flow's own estimate on the floorplan (``make
+ir-estimate-top``: the partitions alone, at 49.83 mW each, on the platform's
+wire values) gave 0.72% (VDD) and 0.73% (VSS) for this grid and these pads
+(run 014), and 2.20% and 2.02% on run 013's floorplan, whose grid was fed over
+every M9 strap.
+
 Size
 ----
 
