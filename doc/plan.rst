@@ -809,15 +809,16 @@ so the path from M9 down to those pins sets the drop: with M7 at 21.6 um and
 M8 and M9 at 20 um the top dropped 2.11% (VDD) and 2.20% (VSS) with every M9
 strap as a feed (run 013), over the top's share.  M8 and M9 carry no signal,
 and M7 was 2.2% used by signals at global route (run 013), so the denser
-straps cost no routing.  The top's supply pins are its bump pads: one pad of
-16 um on the nearest M9 strap of its net at each bump site, VDD sites on a
-40 um square grid and VSS sites half a pitch away in both directions, so that
-the chip's bumps, at 40 um per rail, land on the pins and sign-off feeds the
-grid only there.  The flow's own estimate on the floorplan (``make
-ir-estimate-top``: the partitions alone, at 49.83 mW each, on the platform's
-wire values) gave 0.72% (VDD) and 0.73% (VSS) for this grid and these pads
-(run 014), and 2.20% and 2.02% on run 013's floorplan, whose grid was fed over
-every M9 strap.
+straps cost no routing.  The top's supply pins are its bump pads: at each
+bump site, a pin on every M9 strap of its net under the 16 um pad, VDD sites
+on a 40 um square grid and VSS sites half a pitch away in both directions, so
+that the chip's bumps, at 40 um per rail, land on the pins and sign-off feeds
+the grid only there.  The generator's pins at the die edges are removed, so
+the bumps are the only feed.  The flow's own estimate on the floorplan
+(``make ir-estimate-top``: the partitions alone, at 49.83 mW each, on the
+platform's wire values) gives 0.58% (VDD) and 0.71% (VSS) for this grid and
+these pads (run 014).  On run 013's floorplan, fed over every M9 strap, it
+gave 2.20% and 2.02%, where sign-off read 2.11% and 2.20%.
 
 Size
 ----

@@ -34,9 +34,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-# The supply pins are the bump pads: a pad of bump_pad um on the nearest M9 strap of its
-# net at every bump site, VDD sites on a square grid of bump_pitch um and VSS sites a half
-# pitch away in both directions. The straps stay as wires; pads over the keep-out, where the
+# The supply pins are the bump pads: at every bump site, a pin on each M9 strap of its net
+# under the bump_pad um pad, VDD sites on a square grid of bump_pitch um and VSS sites a half
+# pitch away in both directions. The straps stay as wires, and the generator's pins at the
+# die edges go, so the bumps are the grid's only feed. Sites over the keep-out, where the
 # straps stop, are left out.
 set bump_pitch 40.0
 set bump_pad 16.0
@@ -46,54 +47,52 @@ proc place_bump_pads {layer_name pitch pad} {
   set die [$block getDieArea]
   foreach net_name {VDD VSS} shift {0.5 1.0} {
     set net [$block findNet $net_name]
+    # The generator runs pin straps 9 nm past the die edge; as plain wires they must end
+    # on it.
     set straps {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia] && [$box getTechLayer] eq $layer} {
-          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          set clipped [list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+            [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
+          if {$clipped ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer {*}$clipped $shape
+          }
+          lappend straps $clipped
         }
       }
     }
     set port [lindex [$net getBTerms] 0]
-    set kept {}
     foreach pin [$port getBPins] {
-      foreach box [$pin getBoxes] {
-        if {[$box getTechLayer] ne $layer} {
-          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
       odb::dbBPin_destroy $pin
     }
     set pin [odb::dbBPin_create $port]
-    foreach box $kept {
-      odb::dbBox_create $pin {*}$box
-    }
+    set half [expr {[dbu $pad] / 2}]
     set pads 0
+    set shapes 0
     for {set x [dbu [expr {$pitch * $shift}]]} {$x < [$die xMax]} {incr x [dbu $pitch]} {
       for {set y [dbu [expr {$pitch * $shift}]]} {$y < [$die yMax]} {incr y [dbu $pitch]} {
-        set nearest {}
+        set found 0
         foreach strap $straps {
           lassign $strap x0 y0 x1 y1
-          if {$y < $y0 || $y > $y1} {
+          set bottom [expr {max($y0, $y - $half)}]
+          set top [expr {min($y1, $y + $half)}]
+          if {$x1 < $x - $half || $x0 > $x + $half || $top - $bottom < $half} {
             continue
           }
-          set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
-          if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $strap]
-          }
+          odb::dbBox_create $pin $layer $x0 $bottom $x1 $top
+          incr found
         }
-        if {$nearest eq ""} {
-          continue
+        if {$found} {
+          incr pads
+          incr shapes $found
         }
-        lassign [lindex $nearest 1] x0 y0 x1 y1
-        set bottom [expr {max($y0, $y - [dbu $pad] / 2)}]
-        set top [expr {min($y1, $y + [dbu $pad] / 2)}]
-        odb::dbBox_create $pin $layer $x0 $bottom $x1 $top
-        incr pads
       }
     }
     $pin setPlacementStatus FIRM
-    puts [format "%s: %d bump pads on %s, %.0f um pitch" $net_name $pads $layer_name $pitch]
+    puts [format "%s: %d bump pads on %s at %.0f um, %d pin shapes" $net_name $pads $layer_name $pitch $shapes]
   }
 }
 place_bump_pads M9 $bump_pitch $bump_pad
