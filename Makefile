@@ -220,7 +220,7 @@ check-floorplan: $(PART)/place/place.odb $(TOP)/place/place.odb
 # far as it gets. A level that fails stops the levels above it; the check of every level
 # that got there still runs. The layout tools take 8 threads, the thread count that the
 # recorded runs used, so CI repeats them exactly.
-FLOW_CHECK := $(PYTHON) scripts/check_flow.py --pending signoff/pending
+FLOW_CHECK := $(PYTHON) scripts/check_flow.py --pending signoff/pending --pending flow/pending
 ci-flow:
 	@status=0; \
 	$(MAKE) -j2 $(PART)/final/checks.json || status=1; \

@@ -53,11 +53,14 @@ def findings(checks):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("checks", type=Path)
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, action="append",
+                        help="a file of pending rows, LEVEL:CHECK[:ITEM] and the reason; may repeat")
     args = parser.parse_args()
 
     checks = json.loads(args.checks.read_text())
-    rows = pending_rows(args.pending)
+    rows = {}
+    for path in args.pending or [Path("signoff/pending")]:
+        rows.update(pending_rows(path))
     level = checks["level"]
     failed = 0
     for check, item, text in findings(checks):
