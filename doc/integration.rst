@@ -58,11 +58,19 @@ Power
 ~~~~~
 
 The block has one supply pair (VDD, VSS) at the ASAP7 core voltage, signed
-off at 0.63 V in the slow corner.  Its grid is on M8 and M9, fed from bump
-points over the block, and the partitions connect to it on M6 through M7.
-The static drop budget of 2.5% per rail is used up inside the block (0.8% in a
+off at 0.63 V in the slow corner.  Its grid is on M7 (straps at 10.8 um),
+M8 and M9 (straps of 1.6 um at 10 um), and the partitions connect to it on
+M6 through M7.  The block's supply pins are its bump pads, and the chip must
+place a bump on each: VDD sites on a 40 um square grid starting at (20, 20) um,
+VSS sites half a pitch away in both directions starting at (40, 40) um, each
+pad 16 um across and joined to every M9 strap of its net beneath it (108 VDD
+and 102 VSS sites; none over the keep-out, where the straps stop).  The
+block's LEF gives the pin shapes.  The static drop was judged with the grid fed
+at these pads alone, so fewer or sparser bumps break the budget.  The static
+drop budget of 2.5% per rail is used up inside the block (0.8% in a
 partition, 1.7% at the top), so it assumes the nominal supply at its bump
-points.  Each partition holds ten ``fakeregfile_128x64`` macros, because the
+pads, and the drop of the chip's own bump and package network comes on
+top.  Each partition holds ten ``fakeregfile_128x64`` macros, because the
 table of 68 entries takes 128-word payload files too, so the 80 macros draw
 128 mW at the specification's 1.6 mW each.  The power of the standard cells
 comes from the activity of the workload run, with the limits given under
@@ -345,34 +353,46 @@ corner, where the flow's session holds both corners.  Both targets time A0.
 Run figures
 -----------
 
-The hand-off folders have not been written from run 013's layouts yet
-(``make handoff`` was not run on them), so no manifest hashes are given here.
-The figures below come from the sign-off runs and the B0 round table of run
-013 (A0 layout from the scripts of 5023a01, B0 rounds from 77f75dd).  The
-README gives the sign-off state of each revision.
+The hand-off folders of both revisions were written by ``make handoff`` from
+run 014's layouts (the partition's of runs 008 to 014, the top's of commit
+594b464, the top's B0 round on it), after the sign-off runs named below; each
+folder's ``manifest.txt`` holds the hashes.  The README gives each revision's
+timing by level, mode and corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run 013)
+   * - Figure
      - A0 (0.833 ns)
      - B0 (0.8 ns)
+   * - Sign-off of the partition and the top
+     - SIGNOFF PASS (run 013) and SIGNOFF PASS (run 014)
+     - SIGNOFF PASS and SIGNOFF PASS (run 014)
    * - Setup slack at SS, ``func``, partition and top (sign-off)
-     - +19.7 ps and +10.6 ps
-     - +20.3 ps and the top's B0 run below
-   * - Hold slack at FF, ``func`` and ``shift``, partition and top (sign-off)
-     - +9.4 ps and +7.8 ps
-     - +9.4 ps and the top's B0 run below
+     - +19.7 ps and +20.6 ps
+     - +20.3 ps and +20.1 ps
+   * - Hold slack at FF, both modes, partition and top (sign-off)
+     - +9.4 ps and +3.3 ps
+     - +9.4 ps and +3.1 ps
+   * - Flat timing of the top over eight routed partitions, setup SS and hold FF
+     - +1.3 ps and +5.6 ps
+     - +11.7 ps and +5.5 ps
    * - Partition clock latency from its views, shortest and longest path
      - SS 227.5 to 310.3 ps, TT 169.3 to 228.4 ps, FF 137.3 to 183.4 ps
      - the same (B0 keeps A0's tree)
+   * - Top clock latency (``core_clk``) from its hand-off views' sessions, shortest and longest
+     - SS 181.5 to 534.8 ps, TT 139.5 to 411.7 ps, FF 115.9 to 341.9 ps
+     - the same tree
    * - Instances touched by the ECO round
      - none
-     - partition 347 of 46,851 (0.74%), top 97 of 49,178 (0.20%)
+     - partition 347 of 46,851 (0.74%), top 94 of 47,949 (0.20%)
    * - SLVT share of the logic cells
      - 0% at both levels
      - partition 0.74%, top 0.20%
-   * - Power (top estimated, partitions not counted)
-     - partition 49.2 mW, top 18.6 mW
-     - partition 49.8 mW
+   * - Power with the partitions counted (estimate, see `Estimates`_)
+     - partition 49.2 mW, top 412.0 mW
+     - partition 49.8 mW, top 417.8 mW
+   * - Static IR drop at the top, fed at the bump pads, VDD and VSS
+     - 1.27% and 1.09%
+     - 1.29% and 1.11%

@@ -45,3 +45,12 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 013,5d07b96,hha_top,signoff (levels power ir only),833.333,,,,,,30215,182834,levels passes; IR drop 2.11% VDD and 2.20% VSS against 1.7% with 412.1 mW
 013,77f75dd,hha_partition_b0,signoff (whole),800,20.3,0.0,9.4,0,0,36612,13479,SIGNOFF PASS 29 checks
 013,77f75dd,hha_top_b0,signoff (whole),800,17.8,0.0,7.8,0,0,30215,182834,SIGNOFF FAIL: IR drop 2.14% and 2.22% with 417.9 mW; slack and clocks only on stale pending rows
+014,a13a204,hha_top,placement,833.333,20.6,0.0,,,,37628,5627.1,grid M7 10.8 um M8/M9 10 um; supply pins as bump pads at 40 um per rail
+014,a13a204,hha_top,final (routed),833.333,7.5,0.0,3.1,0,1,47941,6598.7,no partition delay buffer needed; 1 marker of the flow's own check (abstract geometry; listed in flow/pending); sign-off +20.6 / +3.3 ps
+014,a13a204,flat,final (routed),833.333,1.3,0.0,5.6,0,,422669,,make check-flat
+014,77f75dd,hha_top,B0 ECO round 1,800,20.2,0.0,3.0,0,1,47941,,94 SLVT swaps (0.20%); from -11.5 ps; proved equal to the RTL and to A0
+014,77f75dd,flat,B0 ECO round 1,800,11.7,0.0,5.5,0,,422669,,make check-flat-b0
+014,a13a204,hha_top,signoff (routing power ir levels only; first layout of the grid),833.333,,,,,0,30215,182834,IR drop 1.42% VDD and 1.19% VSS with 411.9 mW; failed only on run 013's pending row
+014,594b464,hha_partition_b0,signoff (whole),800,20.3,0.0,9.4,0,0,36612,13479,SIGNOFF PASS 29 checks on the GDS as now written
+014,594b464,hha_top,signoff (whole),833.333,20.6,0.0,3.3,0,0,30215,182834,SIGNOFF PASS 29 checks; IR drop 1.27% VDD and 1.09% VSS with 412.0 mW
+014,594b464,hha_top_b0,signoff (whole),800,20.1,0.0,3.1,0,0,30215,182834,SIGNOFF PASS 30 checks; IR drop 1.29% and 1.11% with 417.8 mW

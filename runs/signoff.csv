@@ -26,32 +26,32 @@ hha_partition_b0,synth_cells,36612
 hha_partition_b0,timed_endpoints,36810
 hha_partition_b0,wire_length_um,300919
 hha_top,bench_tuples_per_cycle,8
-hha_top,cell_area_um2,6688.39
+hha_top,cell_area_um2,6598.66
 hha_top,core_area_um2,182834
 hha_top,die_area_um2,182834
 hha_top,excepted_endpoints,768
 hha_top,exceptions,18
-hha_top,hold_slack_ns,0.007759
+hha_top,hold_slack_ns,0.003267
 hha_top,max_delays_ns,12.5
 hha_top,period_ns,0.833333
-hha_top,power_mw,18.5582
-hha_top,setup_slack_ns,0.010612
+hha_top,power_mw,411.945
+hha_top,setup_slack_ns,0.020641
 hha_top,synth_cells,30215
 hha_top,timed_endpoints,37827
 hha_top,tuple_rate_gps,9.6
-hha_top,wire_length_um,561976
+hha_top,wire_length_um,556436
 hha_top_b0,bench_tuples_per_cycle,8
-hha_top_b0,cell_area_um2,6688.39
+hha_top_b0,cell_area_um2,6598.66
 hha_top_b0,core_area_um2,182834
 hha_top_b0,die_area_um2,182834
 hha_top_b0,excepted_endpoints,768
 hha_top_b0,exceptions,18
-hha_top_b0,hold_slack_ns,0.007759
+hha_top_b0,hold_slack_ns,0.003101
 hha_top_b0,max_delays_ns,12.4
 hha_top_b0,period_ns,0.8
-hha_top_b0,power_mw,417.931
-hha_top_b0,setup_slack_ns,0.017778
+hha_top_b0,power_mw,417.765
+hha_top_b0,setup_slack_ns,0.020123
 hha_top_b0,synth_cells,30215
 hha_top_b0,timed_endpoints,37827
 hha_top_b0,tuple_rate_gps,10
-hha_top_b0,wire_length_um,561976
+hha_top_b0,wire_length_um,556436
