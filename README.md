@@ -91,7 +91,11 @@ at A0 and at B0.  The top's grid carries the partitions' 394 mW within the
 top's share of the drop, fed at bump pads on a 40 um pitch per rail (run
 014).  The B0 ECO rounds are scripted stages on the routed A0 databases
 (`make b0`), each proved equal to the RTL and to its A0 netlist, with the
-rounds' table in `build/b0/rounds.csv`.  `make handoff` writes both
+rounds' table in `build/b0/rounds.csv`.  The project's own checks
+(`make check-own`: scan shift through every chain, four-state reset, SLVT
+share, the B0 checks) and the floorplan check pass on run 014's layouts,
+each level of them run on its own rather than by one `make signoff`.
+`make handoff` writes both
 revisions of both levels with their manifests (run 014).  CI takes both
 levels through detailed routing, runs the function checks with coverage and
 mutants, equivalence of the last netlist of each level, the early sign-off,
