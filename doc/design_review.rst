@@ -265,7 +265,7 @@ failing on a bad input and passing on a good one.
      - fixed: with the partitions counted, run 013 read 2.11% and 2.20%;
        with the grid of run 014 (M7 at 10.8 um, M8 and M9 at 10 um, the
        supply pins as bump pads at 40 um per rail) the top's whole runs read
-       1.27% and 1.09% (A0, 412.0 mW) and 1.29% and 1.11% (B0, 417.8 mW)
+       1.27% and 1.09% (A0, 411.9 mW) and 1.29% and 1.11% (B0, 417.8 mW)
    * - Supply over the row channel.  M1 and M2 rails, M5 and M6 straps at
        5.4 um and M7 at 21.6 um (10.8 um from run 014) reach every row piece, the grid check of run
        012 finds no pin or shape cut off on either net, and the straps take

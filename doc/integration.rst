@@ -391,7 +391,7 @@ timing by level, mode and corner.
      - 0% at both levels
      - partition 0.74%, top 0.20%
    * - Power with the partitions counted (estimate, see `Estimates`_)
-     - partition 49.2 mW, top 412.0 mW
+     - partition 49.2 mW, top 411.9 mW
      - partition 49.8 mW, top 417.8 mW
    * - Static IR drop at the top, fed at the bump pads, VDD and VSS
      - 1.27% and 1.09%

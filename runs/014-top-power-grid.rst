@@ -179,7 +179,7 @@ after the B0 partition's repeated run:
      - SIGNOFF PASS, 29 checks
      - +20.6 ps
      - +3.3 ps
-     - 412.0 mW
+     - 411.9 mW
      - 1.27% / 1.09%, at u_part3 and u_part7
    * - hha_top_b0 (0.8 ns)
      - SIGNOFF PASS, 30 checks

@@ -52,5 +52,5 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 014,77f75dd,flat,B0 ECO round 1,800,11.7,0.0,5.5,0,,422669,,make check-flat-b0
 014,a13a204,hha_top,signoff (routing power ir levels only; first layout of the grid),833.333,,,,,0,30215,182834,IR drop 1.42% VDD and 1.19% VSS with 411.9 mW; failed only on run 013's pending row
 014,594b464,hha_partition_b0,signoff (whole),800,20.3,0.0,9.4,0,0,36612,13479,SIGNOFF PASS 29 checks on the GDS as now written
-014,594b464,hha_top,signoff (whole),833.333,20.6,0.0,3.3,0,0,30215,182834,SIGNOFF PASS 29 checks; IR drop 1.27% VDD and 1.09% VSS with 412.0 mW
+014,594b464,hha_top,signoff (whole),833.333,20.6,0.0,3.3,0,0,30215,182834,SIGNOFF PASS 29 checks; IR drop 1.27% VDD and 1.09% VSS with 411.9 mW
 014,594b464,hha_top_b0,signoff (whole),800,20.1,0.0,3.1,0,0,30215,182834,SIGNOFF PASS 30 checks; IR drop 1.29% and 1.11% with 417.8 mW

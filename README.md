@@ -23,15 +23,22 @@ keep-out at the south edge.
 
 Figures are from the runs named.  Run 014 is the top's layout from the
 scripts and constraints of commit 594b464 (the grid of a13a204), over the
-partition's layout of runs 008 to 013, with the top's B0 round made on it
-by the B0 scripts of 77f75dd; the partition's B0 round is run 013's.  The
+partition's layout of runs 008 to 013 (scripts of 5023a01, whose partition
+DEF and netlist hash the same as run 012's), with the top's B0 round made on
+it by the B0 scripts of 77f75dd; the partition's B0 round is run 013's (77f75dd).  The
 documents are at the commit that lands them.  The verdict lines of the
 sign-off runs are in `runs/013-signoff-verdicts.txt` and
 `runs/014-signoff-verdicts.txt`.  The partition is **signed off at A0 and
 at B0** (SIGNOFF PASS; A0 in run 013, B0 repeated in run 014 on its GDS as
 now written).  The top is **signed off at A0 and at B0**: its whole runs of run 014 give
 SIGNOFF PASS (29 checks at A0, 30 at B0), each with its record written.
-Nothing is pending in `signoff/pending`.
+Nothing is pending in `signoff/pending`, since every sign-off check passes;
+the one finding of the flow's own final check that stays open (a router
+marker that sign-off's routing check does not count) is listed with its
+figure in `flow/pending`.  The command's DRC judges a sample of windows (374
+of the top's 1,870 in run 014, and 36 of the partition's 150 in its B0 run
+of run 014), and leaves out the rules that stock blocks break too (17 at the
+top, 13 in the partition); the windows not drawn were not checked by it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -50,7 +57,7 @@ Nothing is pending in `signoff/pending`.
 | Routed hold, FF | no negative slack | partition +9.4 ps, top +6.0 ps functional and +3.1 ps shift (flow); by the sign-off command +9.4 ps and +3.3 ps (run 014) | flow final stage and `signoff run`, runs 013 and 014 |
 | Router markers | none | partition 0; top 1 in the flow's own check (the partition abstract's geometry, listed in `flow/pending`), sign-off `routing` passes with 0 violations | runs 013 and 014 |
 | Partition sign-off at A0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks (setup +19.7 ps SS, hold +9.4 ps FF, 49.2 mW), record written | `signoff run --record`, run 013 |
-| Top sign-off at A0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +20.6 ps SS, hold +3.3 ps FF, IR drop 1.27% and 1.09%, 412.0 mW with the partitions, levels, routing, DRC, LVS, clocks, mutants), record written | `signoff run --record`, run 014 |
+| Top sign-off at A0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +20.6 ps SS, hold +3.3 ps FF, IR drop 1.27% and 1.09%, 411.9 mW with the partitions, levels, routing, DRC, LVS, clocks, mutants), record written | `signoff run --record`, run 014 |
 | Flat timing across the hierarchy, A0 | no negative slack | +1.3 ps setup SS, +5.6 ps hold FF | `make check-flat`, run 014 |
 | B0 ECO | 1.25 GHz, at most 3% of instances | partition -14.6 to +19.9 ps after 347 SLVT swaps (0.74%, run 013), top -11.5 to +20.2 ps after 94 (0.20%, run 014), hold +9.4 and +3.0 ps; each proved equal to the RTL and to its A0 netlist | `make b0` |
 | B0 sign-off | SIGNOFF PASS at 1.25 GHz | partition SIGNOFF PASS, 29 checks (setup +20.3 ps SS at 0.8 ns, hold +9.4 ps FF, 49.8 mW), repeated in run 014 on the GDS as now written; top: SIGNOFF PASS, 30 checks (setup +20.1 ps SS at 0.8 ns, hold +3.1 ps FF, IR drop 1.29% and 1.11%, 417.8 mW, goals with 10 G tuples/s and 0.8 ns), record written | `signoff run --record`, runs 013 and 014 |
@@ -58,7 +65,7 @@ Nothing is pending in `signoff/pending`.
 | Scan chains | at most 400 flops | 350 (partition), 393 (top) | scan shift check, run 014 |
 | SLVT share | at most 32% of cells | A0 0% at both levels; B0 0.74% (partition) and 0.20% (top) of logic cells | `make b0-rounds`, runs 013 and 014 |
 | Partition power, IR drop | 0.8% of the supply | 49.2 mW (estimate: typical-only register-file views), IR passes | sign-off `power`, `ir`, run 013 |
-| Top power, IR drop | 1.7% of the supply | A0: 412.0 mW with each partition at its own run's power, IR drop 1.27% on VDD and 1.09% on VSS, fed at the 40 um bump pads; B0: 417.8 mW, IR drop 1.29% and 1.11% | sign-off `power`, `ir`, run 014 |
+| Top power, IR drop | 1.7% of the supply | A0: 411.9 mW with each partition at its own run's power, IR drop 1.27% on VDD and 1.09% on VSS, fed at the 40 um bump pads; B0: 417.8 mW, IR drop 1.29% and 1.11% | sign-off `power`, `ir`, run 014 |
 
 Timing of each revision by the sign-off command, worst slack in ps at each
 corner (setup and hold; total negative slack is 0 wherever the worst slack
