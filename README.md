@@ -180,9 +180,10 @@ with an empty HOME passed all six steps in 54 minutes, and its layout of both
 levels gave the same final slack as run 008.  On commit 7e760ed (run 012's
 scripts), `.ci/run` from a clean clone with an empty HOME passed all six steps
 in 52 minutes, on commit 72a8579 (run 013's scripts) in 57 minutes beside other runs,
-and on commit 594b464 (run 014's scripts) in 50 minutes beside the top's two
+on commit 594b464 (run 014's scripts) in 50 minutes beside the top's two
 whole sign-off runs, its layout of the top giving the same final slack as run
-014.  `make b0` runs the B0 ECO round of
+014, and on commit 935ffdc (the same scripts, documents after run 014) in 43
+minutes.  `make b0` runs the B0 ECO round of
 each level on its routed A0 database, with the B0 views, GDS, equivalence and
 SLVT checks.  `make signoff` rebuilds every level to GDS, runs the sign-off
 command whole on each, does the same for B0, and then runs the project's own
