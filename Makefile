@@ -241,16 +241,28 @@ include handoff.mk
 include eco.mk
 include cells.mk
 
-# Sign-off: every level to GDS, the sign-off command whole on the partition and then the
-# top, one run at a time since the top's levels check reads the partition's report, then
-# the same for B0, and the project's own checks. Every run writes its figures to the
-# record. Every step runs; any failure fails the target.
+# Sign-off: every level to GDS, then two chains side by side, which share no report folder.
+# A0: the sign-off command whole on the partition and then on the top, one run at a time,
+# since the top's levels check reads the partition's report. B0: its rounds, then its whole
+# runs in the same order, beside the project's own checks (flat timing of both revisions
+# among them). Every run writes its figures to the record; SIGNOFF_FLAGS='--record --release'
+# makes a release. Every step runs and any failure fails the target; signoff-steps/ in the
+# build folder holds each step's log, and the steps' start and end times in steps.txt.
+SIGNOFF_FLAGS := --record
+SIGNOFF_STEPS := $(BUILD)/signoff-steps
+# $(call signoff_step,name,command): one step, logged and timed; sets s=1 on failure
+signoff_step = echo "$$(date -u +%FT%TZ) start $(1)" >> $(SIGNOFF_STEPS)/steps.txt; \
+	  { $(2); } > $(SIGNOFF_STEPS)/$(1).log 2>&1 || s=1; \
+	  echo "$$(date -u +%FT%TZ) end $(1): $$(tail -1 $(SIGNOFF_STEPS)/$(1).log)" >> $(SIGNOFF_STEPS)/steps.txt
+signoff_run = $(call signoff_step,$(1),$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 .PHONY: signoff
 signoff:
-	@status=0; \
-	$(MAKE) gds-partition abstract-partition gds-top || status=1; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record || status=1; done; \
-	$(MAKE) b0 || status=1; \
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$${level}_b0.toml -j $(SIGNOFF_CORES) --record || status=1; done; \
-	$(MAKE) -k check-own check-flat check-floorplan || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS); s=0; \
+	$(call signoff_step,layouts,$(MAKE) -j2 gds-partition abstract-partition gds-top); \
+	( s=0; $(call signoff_run,hha_partition); $(call signoff_run,hha_top); exit $$s ) & a0=$$!; \
+	( s=0; $(call signoff_step,b0,$(MAKE) b0); \
+	  ( s=0; $(call signoff_step,checks,$(MAKE) -k check-own check-flat check-flat-b0 check-floorplan); exit $$s ) & c=$$!; \
+	  $(call signoff_run,hha_partition_b0); $(call signoff_run,hha_top_b0); \
+	  wait $$c || s=1; exit $$s ) & b0=$$!; \
+	wait $$a0 || s=1; wait $$b0 || s=1; \
+	cat $(SIGNOFF_STEPS)/steps.txt; exit $$s
