@@ -245,8 +245,9 @@ include cells.mk
 # A0: the sign-off command whole on the partition and then on the top, one run at a time,
 # since the top's levels check reads the partition's report. B0: its rounds, then its whole
 # runs in the same order, beside the project's own checks (flat timing of both revisions
-# among them). Every run writes its figures to the record; SIGNOFF_FLAGS='--record --release'
-# makes a release. Every step runs and any failure fails the target; signoff-steps/ in the
+# among them). Every run writes its figures to the record. SIGNOFF_FLAGS=--release makes a
+# release, which compares the figures with the committed record and may not write it, since
+# the command refuses both at once. Every step runs and any failure fails the target; signoff-steps/ in the
 # build folder holds each step's log, and the steps' start and end times in steps.txt.
 SIGNOFF_FLAGS := --record
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
