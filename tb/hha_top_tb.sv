@@ -1130,6 +1130,7 @@ module hha_top_tb;
     string       name;
     logic [30:0] tag;
     real         reset_start;
+    real         reset_end;
     name = names.size() != 0 ? names[0] : "workload";
     write_ok(IRQ_ENABLE, 32'h1);
     irq_enabled = 1;
@@ -1182,8 +1183,13 @@ module hha_top_tb;
     read_expect(CORE_STATE, 32'h1, 32'h1);
     #(reset_start + 40.0 * PCLK_PERIOD - $realtime);
     rst_n = 1'b1;
+    reset_end = $realtime;
     wait_core_state(1'b0);
-    wait_core_idle();
+
+    // Only local reads, back to back, until CLEAR is over (200 core cycles cover it).
+    // The bus is never idle, so the configuration reload travels with the OPEN,
+    // which must still open the channels that it enables.
+    while ($realtime < reset_end + 200.0 * core_period) read_expect(QUERY_TAG, 32'h22);
     run_probe_query(31'h22);
 
     // A configuration write in flight when the core reset is asserted
