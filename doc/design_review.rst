@@ -312,3 +312,35 @@ failing on a bad input and passing on a good one.
      - The plan's floorplan figures now follow run 012 and 013.
      - Floorplan settings and placed DEF, run 012
      - fixed
+
+Findings from the testbench after sign-off
+------------------------------------------
+
+A probe of the testbench on the signed-off RTL found one case that the
+specification had wrong.  The RTL was frozen, so the specification was
+corrected and the testbench now runs the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 26 20 10
+
+   * - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+     - Status
+   * - After a core reset with the APB bus idle, the configuration reload
+       leaves as a request of its own.  An access that starts one or two
+       ``pclk`` cycles later waits for it and then for its own request, 14
+       or 13 cycles with ``pready`` low, where the interface specification
+       allowed 12.  The plan's estimate of about 10 cycles counted one
+       request, not two.  The testbench had never left the bus idle at that
+       moment, so the reload alone was never sent.
+     - minor
+     - The interface specification (Order of accesses) gives 14 cycles for
+       an access that starts while the reload is under way, and 12 for every
+       other.  Letting such an access ride on the reload would need an RTL
+       change.
+     - Bench ``core_reset`` run (one idle cycle after ``CORE_STATE[0]``
+       reads 0); it fails with the bound set to 13
+     - specification corrected

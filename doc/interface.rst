@@ -312,6 +312,11 @@ Order of accesses
 Every write to a configuration register or to ``CONTROL``, and every read of a
 core register, is carried to the core and completes only when the core has
 taken it.  ``pready`` is held low meanwhile, for at most 12 ``pclk`` cycles.
+The one exception follows a core reset.  The APB side then carries the
+programmed configuration to the core as a request of its own if no access is
+waiting, and an access that starts while that request is under way waits for
+it first, for at most 14 cycles in all (14 when it starts one cycle after
+``CORE_STATE[0]`` has read 0, 13 after two).
 Accesses therefore take effect in the order in which they complete, and a
 command always sees every configuration write that completed before it.
 Accesses to registers that are held on the APB side alone complete with no

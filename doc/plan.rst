@@ -510,8 +510,11 @@ the core within 3 core cycles and acted on 3 cycles later, well within one
 ``pclk`` cycle, and the acknowledge takes two ``pclk`` cycles through the
 synchronizer and three of hold, so an access takes about 5 ``pclk`` cycles.
 After a core reset the APB side sends the programmed configuration once, as one
-request, before any waiting access, so an access waits at most about 10 cycles,
-within the 12 that the interface specification allows.
+request.  An access that is already waiting carries it, but one that arrives
+just after the reload has left alone waits for the reload and then for its own
+request, about 7 cycles each.  The testbench measures 14 cycles for an access
+that starts one cycle after ``CORE_STATE[0]`` reads 0, at both core periods,
+which is the bound that the interface specification gives for that case.
 
 An access that the core has already acted on when an APB reset arrives stays
 done, and one whose request the core has not yet acted on is dropped.  Either

@@ -7,6 +7,7 @@ module hha_top_tb;
   localparam int BEAT_LIMIT = 1 << 18;
   localparam int RECORD_LIMIT = 4096;
   localparam int WAIT_LIMIT = 12;
+  localparam int RELOAD_WAIT_LIMIT = 14;
   localparam int ERROR_LIMIT = 20;
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_PHASE = 3.1415;
@@ -501,6 +502,8 @@ module hha_top_tb;
   real         apb_done_edge;
   real         presetn_fall = 0.0;
   real         presetn_rise = 0.0;
+  real         core_release_seen = -1.0e9;
+  bit          core_state_read = 1'b0;
 
   // One process drives every access, so that the many call sites stay small
   bit          apb_request = 1'b0;
@@ -547,6 +550,7 @@ module hha_top_tb;
 
       // The APB logic leaves reset a few cycles after presetn rises
       if (!presetn || started - presetn_rise < 4 * PCLK_PERIOD) limit = WAIT_LIMIT + 4;
+      else if (started - core_release_seen < 4 * PCLK_PERIOD) limit = RELOAD_WAIT_LIMIT;
       else limit = WAIT_LIMIT;
 
       @(posedge pclk);
@@ -568,6 +572,12 @@ module hha_top_tb;
         if (!apb_abandoned) begin
           apb_data = prdata_sampled;
           apb_error = pslverr_sampled;
+
+          // The APB side sees the core leave reset
+          if (!apb_request_write && apb_request_address == CORE_STATE && !apb_error) begin
+            if (core_state_read && !prdata_sampled[0]) core_release_seen = $realtime;
+            core_state_read = prdata_sampled[0];
+          end
           if (apb_waits > limit) fail($sformatf("APB access to %03h waited %0d cycles", apb_request_address, apb_waits));
         end
       end
@@ -1156,6 +1166,10 @@ module hha_top_tb;
       fail($sformatf("STATUS reads phase %0d just after a core reset", apb_data[2:0]));
     disarm_query();
     wait_core_state(1'b0);
+
+    // One idle cycle, so the configuration reload leaves alone and the next
+    // access waits behind it
+    @(posedge pclk);
     wait_core_idle();
     expect_core_registers_clear();
     read_expect(IRQ_STATUS, 32'h0);
