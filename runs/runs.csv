@@ -54,3 +54,9 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 014,594b464,hha_partition_b0,signoff (whole),800,20.3,0.0,9.4,0,0,36612,13479,SIGNOFF PASS 29 checks on the GDS as now written
 014,594b464,hha_top,signoff (whole),833.333,20.6,0.0,3.3,0,0,30215,182834,SIGNOFF PASS 29 checks; IR drop 1.27% VDD and 1.09% VSS with 411.9 mW
 014,594b464,hha_top_b0,signoff (whole),800,20.1,0.0,3.1,0,0,30215,182834,SIGNOFF PASS 30 checks; IR drop 1.29% and 1.11% with 417.8 mW
+015,5b5d482,hha_partition,signoff (release),833.333,19.7,0.0,9.4,0,0,36612,13479,SIGNOFF PASS 28 checks; make signoff SIGNOFF_FLAGS=--release from a clean clone; lock not applicable there (LOCK PASS in the working checkout)
+015,5b5d482,hha_partition_b0,signoff (release),800,20.3,0.0,9.4,0,0,36612,13479,SIGNOFF PASS 29 checks; same make signoff
+015,5b5d482,hha_top,signoff (release),833.333,20.6,0.0,3.3,0,0,30215,182834,SIGNOFF PASS 29 checks; IR drop 1.27% and 1.09% with 411.9 mW; layouts hash as run 014's
+015,5b5d482,hha_top_b0,signoff (release),800,20.1,0.0,3.1,0,0,30215,182834,SIGNOFF PASS 30 checks; IR drop 1.29% and 1.11% with 417.8 mW; whole make signoff 3 h 55 min
+015,5b5d482,flat,own checks (release),833.333,1.3,0.0,5.6,0,,422669,,make check-flat and check-flat-b0 (B0 +11.7 / +5.5 ps) within make signoff; check-own and check-floorplan pass
+016,2c35181,hha_top,signoff (lock design bench coverage mutants only),833.333,,,,,,,,bench passes 27.1 s; lines 99.5% branches 96.2%; mutants 90% control 75% (control mutant 93 caught)
