@@ -64,8 +64,7 @@ check-xprop-top:
 	$(XPROP) --name hha_top --netlist $(TOP_SYNTH_NETLIST) --netlist $(PART_SYNTH_NETLIST) \
 	  --simulate '$(SIM_GATES)' --out $(CHECKS)/xprop/hha_top
 
-# The stitched netlists as well: a chain's last flop drives scan_out in functional mode
-# too. Not part of check-own, and about five minutes.
+# The stitched netlists as well. Not part of check-own, and about five minutes.
 check-xprop-placed:
 	$(XPROP) --name placed --netlist $(TOP_PLACED_NETLIST) --netlist $(PART_PLACED_NETLIST) \
 	  --simulate '$(SIM_GATES)' --out $(CHECKS)/xprop/placed
@@ -80,7 +79,7 @@ check-slvt:
 B0_PART_NETLIST = $(B0_PART)/hha_partition.v
 B0_TOP_NETLIST = $(B0_TOP)/hha_top.v
 
-check-b0: check-scan-b0-partition check-scan-b0-top check-xprop-b0-partition
+check-b0: check-scan-b0-partition check-scan-b0-top check-xprop-b0-partition check-xprop-b0-top
 
 check-scan-b0-partition: b0-partition
 	$(CHECK_PYTHON) scripts/check_scan.py --top hha_partition --netlist $(B0_PART_NETLIST) \
@@ -104,9 +103,7 @@ check-xprop-b0-partition: b0-partition
 	$(XPROP) --name b0_hha_partition --design designs/hha_top.json --netlist $(B0_PART_NETLIST) \
 	  --simulate '$(SIM_GATES)' --out $(CHECKS)/xprop/b0_hha_partition
 
-# Both B0 netlists. As in check-xprop-placed, a chain's last flop drives scan_out in
-# functional mode, and the bench counts a flop without reset there as unknown, so this
-# stays outside check-b0.
+# both B0 netlists
 check-xprop-b0-top: b0-partition b0-top
 	$(XPROP) --name b0_hha_top --netlist $(B0_TOP_NETLIST) --netlist $(B0_PART_NETLIST) \
 	  --simulate '$(SIM_GATES)' --out $(CHECKS)/xprop/b0_hha_top

@@ -125,7 +125,8 @@ module hha_xcheck_tb;
       $display("XCHECK UNKNOWN %s = %h at %0.3f ns", name, value, $realtime);
   endtask
 
-  // core outputs, every core cycle from release on
+  // Core outputs, every core cycle from release on. scan_out is left out: after
+  // stitching it follows a chain's last flop, which may hold data with no reset.
   always @(posedge clk) begin
     if (watching) begin
       core_samples++;
@@ -135,8 +136,6 @@ module hha_xcheck_tb;
         unknown("result_tvalid", 216'(result_tvalid));
       if ($isunknown(result_tlast))
         unknown("result_tlast", 216'(result_tlast));
-      if ($isunknown(scan_out))
-        unknown("scan_out", scan_out);
       if (result_tvalid === 1'b1 && $isunknown(result_tdata))
         unknown("result_tdata", 216'(result_tdata));
     end

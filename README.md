@@ -176,9 +176,13 @@ Open:
   27 s (run 015), within the command's 40 s.
 - The reset guard of the RTL checks is written out in six modules; one
   shared check-enable module would serve.
-- The four-state reset check of the top's routed netlist watches
-  `scan_out`, which follows a chain's last flop and can stay unknown after
-  reset; the B0 variant of that check is kept out of `check-b0` for this.
+- The four-state reset check watched `scan_out`, which after stitching
+  follows a chain's last flop and can hold data with no reset, so its B0 top
+  variant was kept out of `check-b0` in the release.  Since the release the
+  check watches the control outputs alone and `check-b0` runs that variant
+  (it passes on run 014's B0 netlists, as does the stitched A0 netlist; with
+  the result port's valid reset to X it fails).  `make signoff` has not run
+  again with it.
 
 `runs/` keeps the run table and a record of each run that decided something,
 with the report lines.  The pictures in `doc/images/` are copies of what
