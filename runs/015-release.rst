@@ -136,8 +136,10 @@ What failed or was not checked
 - Power and IR drop are estimates where they rest on the register files'
   typical-only views.  The four-state reset check of the B0 top netlist is
   still left out of the B0 checks (its scan outputs can stay unknown).
-- ``make handoff`` did not run in the release build.  The hand-off of run
-  014 was written from the same layouts.
+- ``make handoff`` is not part of ``make signoff``.  We ran it in the
+  release build once the sign-off had ended (1 min 9 s).  Every file in its
+  four manifests hashes the same as in run 014's hand-off, except the SPEF
+  files, which differ only in their ``*DATE`` line.
 - Two commits followed the release: a bench change that catches control
   mutant 93 (75cc3e6), and a bench run and specification correction for the
   wait after a core reset (2c35181).  The command's function checks on
