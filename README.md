@@ -34,7 +34,8 @@ had no locked limits beside it, so the command gave its `lock` check as not
 applicable there; `signoff lock` in the working checkout, on the same
 `signoff/` files, gives LOCK PASS.  After the release, the bench gained two
 checks and the interface specification one correction (75cc3e6, 2c35181;
-run 016, below); the RTL, constraints and scripts are unchanged since.
+run 016, below), and the four-state reset check watches the control outputs
+alone (db1c615); the RTL, constraints and layout scripts are unchanged since.
 
 Figures are from the runs named.  Run 014 is the top's layout from the
 scripts and constraints of commit 594b464 (the grid of a13a204), over the
@@ -103,7 +104,9 @@ partition, and flat timing (above) covers the paths inside the partitions.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (`doc/`), the
+Closed: release 1.0 (run 015), with SIGNOFF PASS at both levels of both
+revisions from one `make signoff SIGNOFF_FLAGS=--release` on a clean checkout.  Also
+closed: the specification, interface and review table (`doc/`), the
 reference model, the whole RTL at full size, the self-checking testbench with
 coverage, constraints by mode, and the flow of both levels from synthesis to
 GDS with scan, clock trees, routing and positive slack at the slow and fast
@@ -118,7 +121,8 @@ rounds' table in `build/b0/rounds.csv`.  The project's own checks
 share, the B0 checks) and the floorplan check pass on run 014's layouts,
 within the release's `make signoff` (run 015).
 `make handoff` writes both
-revisions of both levels with their manifests (run 014).  CI takes both
+revisions of both levels with their manifests (run 014, and the same files
+again from the release build).  CI takes both
 levels through detailed routing, runs the function checks with coverage and
 mutants, equivalence of the last netlist of each level, the early sign-off,
 the project's own checks and the self-tests of its scripts.
