@@ -356,7 +356,10 @@ Run figures
 The hand-off folders of both revisions were written by ``make handoff`` from
 run 014's layouts (the partition's of runs 008 to 014, the top's of commit
 594b464, the top's B0 round on it), after the sign-off runs named below; each
-folder's ``manifest.txt`` holds the hashes.  The README gives each revision's
+folder's ``manifest.txt`` holds the hashes.  Release 1.0 (commit 5b5d482,
+run 015) rebuilt the same layouts from a clean checkout and passed sign-off
+with ``--release`` at both levels of both revisions; its hand-off holds the
+same files, the SPEF's date line aside.  The README gives each revision's
 timing by level, mode and corner.
 
 .. list-table::
@@ -367,8 +370,10 @@ timing by level, mode and corner.
      - A0 (0.833 ns)
      - B0 (0.8 ns)
    * - Sign-off of the partition and the top
-     - SIGNOFF PASS (run 013) and SIGNOFF PASS (run 014)
-     - SIGNOFF PASS and SIGNOFF PASS (run 014)
+     - SIGNOFF PASS (run 013) and SIGNOFF PASS (run 014), again with
+       ``--release`` (run 015)
+     - SIGNOFF PASS and SIGNOFF PASS (run 014), again with ``--release``
+       (run 015)
    * - Setup slack at SS, ``func``, partition and top (sign-off)
      - +19.7 ps and +20.6 ps
      - +20.3 ps and +20.1 ps
