@@ -34,7 +34,7 @@ had no locked limits beside it, so the command gave its `lock` check as not
 applicable there; `signoff lock` in the working checkout, on the same
 `signoff/` files, gives LOCK PASS.  After the release, the bench gained two
 checks and the interface specification one correction (75cc3e6, 2c35181;
-run 016, below), and the four-state reset check watches the control outputs
+run 016, `runs/016-bench-after-release.rst`), and the four-state reset check watches the control outputs
 alone (db1c615); the RTL, constraints and layout scripts are unchanged since.
 
 Figures are from the runs named.  Run 014 is the top's layout from the
