@@ -13,7 +13,8 @@ register port on its own clock).  Revision A0 targets 1.20 GHz and B0
 
 ![Top level routed, run 014](doc/images/hha_top_routed.png)
 
-The top as routed in run 014: partitions P0 to P3 in the north row, P4 to P7
+The top as routed in run 014, which release 1.0 (run 015) rebuilt
+identically: partitions P0 to P3 in the north row, P4 to P7
 mirrored in the south row, the 27 um row channel between them with the pair
 and chain adders, the centre column with the merge engine and result FIFO,
 the output stage's region in the east strip beside P3, and the 80 x 60 um
