@@ -214,8 +214,9 @@ on commit 594b464 (run 014's scripts) in 50 minutes beside the top's two
 whole sign-off runs, its layout of the top giving the same final slack as run
 014, on commit 935ffdc (the same scripts, documents after run 014) in 43
 minutes, and on commit 2c35181 (the release's scripts with the bench of run
-016) in 42 minutes, its layout of the top again giving run 014's final
-slack.  `make b0` runs the B0 ECO round of
+016) in 42 minutes, and on commit 6d1d5c5 (the reset check's change
+and the run records after the release) in 44 minutes, each layout of the top
+again giving run 014's final slack.  `make b0` runs the B0 ECO round of
 each level on its routed A0 database, with the B0 views, GDS, equivalence and
 SLVT checks.  `make signoff` rebuilds every level to GDS and then runs two
 chains side by side: A0's whole sign-off runs (the partition, then the top),
