@@ -239,6 +239,7 @@ include ci.mk
 include flat.mk
 include handoff.mk
 include eco.mk
+include a1.mk
 include cells.mk
 
 # Sign-off: every level to GDS, then two chains side by side, which share no report folder.

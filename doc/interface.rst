@@ -31,7 +31,8 @@ Top-level ports
      - Function
    * - ``clk``
      - in
-     - Core clock, 1.20 GHz in revision A0 and 1.25 GHz in B0
+     - Core clock, 1.20 GHz in revisions A0 and A1 and 1.25 GHz in B0 and
+       B1
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous assertion
@@ -312,15 +313,45 @@ Order of accesses
 Every write to a configuration register or to ``CONTROL``, and every read of a
 core register, is carried to the core and completes only when the core has
 taken it.  ``pready`` is held low meanwhile, for at most 12 ``pclk`` cycles.
-The one exception follows a core reset.  The APB side then carries the
-programmed configuration to the core as a request of its own if no access is
-waiting, and an access that starts while that request is under way waits for
-it first, for at most 14 cycles in all (14 when it starts one cycle after
-``CORE_STATE[0]`` has read 0, 13 after two).
 Accesses therefore take effect in the order in which they complete, and a
 command always sees every configuration write that completed before it.
 Accesses to registers that are held on the APB side alone complete with no
-wait state.
+wait state, but for the case of the configuration reload below.  The bound
+of 12 cycles holds for every access, the reload's cases included.
+
+Configuration reload.  Once the APB side sees the core leave reset
+(``CORE_STATE[0]`` turns from 1 to 0), it carries the programmed
+configuration to the core once, before any other request, in the first
+``pclk`` cycle in which its logic is idle and no access to a register held
+on the APB side alone is in its setup phase (such an access is served at
+once, as usual):
+
+* If an access that the core must take is in its setup phase in that cycle,
+  the configuration travels with it as one request, and the access waits as
+  any other.
+* Otherwise the configuration leaves as a request of its own, the reload.
+  The reload answers no access, so it ends in the cycle in which the core's
+  acknowledge is first seen, without the three cycles of hold that an
+  access's answer waits for.
+* An access of any kind whose setup phase falls in a cycle of the reload,
+  from the cycle after the reload leaves to the cycle in which it ends,
+  waits for it with ``pready`` low.  It is then served as if it had started
+  in the cycle after the reload ended: a local access completes at once, and
+  any other goes to the core as a request of its own.  Either way ``pready``
+  is low for at most 12 cycles in all.
+* A core reset that is seen while the reload is under way ends it, and the
+  reload is sent again once the core leaves that reset; an access waiting
+  behind it is then served as the Resets section below gives for an access
+  during a core reset.  An APB reset abandons the reload with every other
+  APB activity, and no reload follows it.
+
+Erratum of release 1.0 (revisions A0 and B0).  There the reload held
+``pready`` low for three cycles of hold after the acknowledge, like an
+access.  An access whose setup phase fell one ``pclk`` cycle after
+``CORE_STATE[0]`` had read 0, with the bus idle in between, waited up to 14
+cycles in all (13 when two cycles after), and a local access in the same
+place waited too.  Revisions A1 and B1 (release 1.1) end the reload at the
+acknowledge, which restores the bound of 12 for every access.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +402,8 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        completes without error, a command, a core register read or a write
        to ``ERRORS`` completes with ``pslverr``, and an access waiting for the core completes with
        ``pslverr``.  Once the core is out of reset the programmed
-       configuration is carried to it again, once.
+       configuration is carried to it again, once, as Order of accesses
+       gives.
    * - ``presetn`` alone
      - Every APB register returns to its reset value, ``irq`` falls, and an
        access in progress is abandoned.  An access in the first cycles after

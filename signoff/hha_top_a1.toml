@@ -1,0 +1,73 @@
+# Sign-off of the top at revision A1: A0's routed top with the functional ECO of release 1.1
+include = "signoff/hha_top.limits.toml"
+design = "designs/hha_top_a1.json"
+
+# The patched RTL synthesized as A0's was, and the ECO's layout
+[files]
+synth = "build/a1/synth/hha_top.v"
+def = "build/a1/hha_top/hha_top.def"
+gds = "build/a1/hha_top/hha_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hha_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hha_top.shift.sdc"]
+
+# The partition is A0's, unchanged, with its whole A0 run
+[[macro]]
+name = "hha_partition"
+lef = "build/hha_partition/abstract/hha_partition.lef"
+gds = "build/hha_partition/final/hha_partition.gds"
+lib = { slow = "build/hha_partition/abstract/hha_partition_ss.lib", typical = "build/hha_partition/abstract/hha_partition_tt.lib", fast = "build/hha_partition/abstract/hha_partition_ff.lib" }
+report = "build/signoff/hha_partition/report.json"
+
+# Register files inside the partition
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through their own synchronizers"
+
+# APB inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are whole words, so the byte address is not decoded; an access starts when psel is seen in the idle state, which is its setup phase, and the slave's own state follows the access phase"
+
+# Toggles and reset states between the APB registers and the core, each through its own synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_toggle", "u_core_regs.acknowledge_toggle", "u_core_regs.core_reset_state", "u_core_regs.done_toggle"]
+reason = "each request, acknowledge and done event is a toggle, and each domain's reset state a level, that crosses through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_regs.apb_reset_state"]
+reason = "the APB reset state reaches the core only through the synchronizer of the core's APB reset view"
+
+# Configuration and request fields, held in the APB registers while their toggle crosses and
+# captured in the core when the synchronized toggle arrives, so they are stable when taken
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_tag", "u_apb_regs.request_select", "u_apb_regs.request_read", "u_apb_regs.config_output_threshold", "u_apb_regs.request_load", "u_apb_regs.request_errors_clear", "u_apb_regs.config_enable", "u_apb_regs.request_command", "u_apb_regs.config_admit_threshold", "u_core_regs.response_data", "u_core_regs.response_error"]
+to = ["u_core_regs.captured_tag", "u_core_regs.captured_select", "u_core_regs.captured_read", "u_core_regs.captured_output_threshold", "u_core_regs.captured_load", "u_core_regs.captured_errors_clear", "u_core_regs.captured_enable", "u_core_regs.captured_command", "u_core_regs.captured_admit_threshold", "u_apb_regs.rdata_reg", "u_apb_regs.error_reg"]
+reason = "held data: the APB side holds each field from before its request toggle until the core's acknowledge returns, and the core captures it only on the synchronized toggle"
+
