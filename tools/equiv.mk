@@ -86,3 +86,6 @@ b0-equiv-a0-partition: b0-partition
 # The partition is a black box with the ports of its A0 netlist, which B0 keeps.
 b0-equiv-a0-top: b0-top
 	$(foreach round,$(shell seq $(B0_ROUNDS_hha_top)),$(call equiv_frozen,hha_top,$(round),clk pclk,hha_partition=$(PART)/final/hha_partition.v))
+
+# Registers whose next state differs, from a job that found a difference
+EQUIV_DIFFERS := $(PYTHON) tools/equiv/differs.py
