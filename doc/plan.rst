@@ -512,9 +512,15 @@ synchronizer and three of hold, so an access takes about 5 ``pclk`` cycles.
 After a core reset the APB side sends the programmed configuration once, as one
 request.  An access that is already waiting carries it, but one that arrives
 just after the reload has left alone waits for the reload and then for its own
-request, about 7 cycles each.  The testbench measures 14 cycles for an access
-that starts one cycle after ``CORE_STATE[0]`` reads 0, at both core periods,
-which is the bound that the interface specification gives for that case.
+request.  In release 1.0 (A0 and B0) the reload waited the three cycles of hold
+like an access, about 7 cycles, and the testbench measured 14 cycles for an
+access that starts one cycle after ``CORE_STATE[0]`` reads 0.  The reload
+answers nobody, so release 1.1 (A1 and B1) ends it at the first match of the
+acknowledge.  The hold guards against a false match when a core reset flips the
+acknowledge toggle ahead of the reset state.  For the reload such a match only
+ends it early, and the core reset that caused it brings another reload once the
+core leaves reset, so nothing is lost.  The access behind it then waits at most
+the 12 cycles that every access has.
 
 An access that the core has already acted on when an APB reset arrives stays
 done, and one whose request the core has not yet acted on is dropped.  Either

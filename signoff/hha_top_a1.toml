@@ -71,3 +71,11 @@ from = ["u_apb_regs.config_tag", "u_apb_regs.request_select", "u_apb_regs.reques
 to = ["u_core_regs.captured_tag", "u_core_regs.captured_select", "u_core_regs.captured_read", "u_core_regs.captured_output_threshold", "u_core_regs.captured_load", "u_core_regs.captured_errors_clear", "u_core_regs.captured_enable", "u_core_regs.captured_command", "u_core_regs.captured_admit_threshold", "u_apb_regs.rdata_reg", "u_apb_regs.error_reg"]
 reason = "held data: the APB side holds each field from before its request toggle until the core's acknowledge returns, and the core captures it only on the synchronized toggle"
 
+
+# A0's routed top is the start. The ECO adds the new logic of the two state registers of
+# the APB block in free sites and re-routes only the nets it touches; no cell moves.
+[frozen]
+start = "build/hha_top/final/hha_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_19828_", "_19830_"]
+reason = "the two cells of the old next-state logic of u_apb_regs.state[0] and state[1] that fed nothing else, which the ECO removes (build/a1/hha_top/removed.txt)"
