@@ -87,5 +87,17 @@ b0-equiv-a0-partition: b0-partition
 b0-equiv-a0-top: b0-top
 	$(foreach round,$(shell seq $(B0_ROUNDS_hha_top)),$(call equiv_frozen,hha_top,$(round),clk pclk,hha_partition=$(PART)/final/hha_partition.v))
 
-# Registers whose next state differs, from a job that found a difference
+# Registers whose next state differs between two netlists, paired by name with scan held
+# off, for a functional ECO: one register of the RTL a line in the out file.
+# $(call equiv_differs,level,golden netlist,changed netlist,black boxes as MODULE=NETLIST,clocks,folder,out file)
 EQUIV_DIFFERS := $(PYTHON) tools/equiv/differs.py
+define equiv_differs
+@rm -rf $(6)
+@mkdir -p $(6)
+$(EQUIV_JOB) pair --level $(1) --dir $(6) --golden $(2) --candidate $(3) \
+  --lib $(SLOW_LIBS) $(MACRO_LIBS) --clock $(5) $(if $(4),--box $(4)) \
+  --constant $(EQUIV_HELD) --remove-port $(EQUIV_PORTS_OFF) --control-off \
+  --threads $(THREADS) --wall $(EQUIV_WALL) --memory $(EQUIV_MEMORY)
+@cd $$(realpath $(6)) && { timeout -k 30 $(EQUIV_TIMEOUT) $(EQUIV) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit_code; }
+$(EQUIV_DIFFERS) --dir $(6) --out $(7)
+endef

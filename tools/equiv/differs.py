@@ -53,13 +53,22 @@ def main():
     if not points:
         sys.exit("differs: the log names no differing points")
 
-    with open(os.path.join(args.dir, "in", "ref.v")) as source:
-        reference = source.read()
+    reference = None
+    if os.path.isfile(os.path.join(args.dir, "in", "ref.v")):
+        with open(os.path.join(args.dir, "in", "ref.v")) as source:
+            reference = source.read()
     registers = []
     for point in points:
+        # a register of a netlist by its instance, or a word of the reference by its cell
+        named = re.fullmatch(r"(\S+?)\$_\w+:data", point)
+        if named:
+            registers.append(named.group(1))
+            continue
         found = re.fullmatch(r"(_\d+_)(?:\[(\d+)\])?:data", point)
         if not found:
             sys.exit(f"differs: point {point} is not a register's next state")
+        if reference is None:
+            sys.exit(f"differs: point {point} names a register of a reference that the job has not")
         signal, width = reference_signal(reference, found.group(1))
         bit = found.group(2)
         registers.append(signal if width == 1 and bit is None else f"{signal}[{bit or 0}]")

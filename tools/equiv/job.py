@@ -131,7 +131,8 @@ def pair(args):
         if not os.path.isfile(netlist):
             sys.exit(f"equiv: no netlist {netlist}")
         with open(netlist) as source, open(os.path.join(inputs, name), "w") as copy:
-            copy.write(source.read())
+            text = source.read()
+            copy.write(without_ports(text, args.level, args.remove_port) if args.remove_port else text)
     print(f"equiv: {args.level} {args.candidate} against {args.golden}")
 
     golden = ["in/golden.v"]
@@ -145,7 +146,7 @@ def pair(args):
         candidate.append("in/boxes.v")
 
     # Registers are paired one to one, as the ECO keeps every register and its name.
-    # Nothing is held and no port is removed, so the scan chains are proved too.
+    # Unless asked, nothing is held and no port is removed, so the scan chains are proved too.
     lines = [
         "input_paths:",
         f"  - {quoted(golden)}",
@@ -155,6 +156,11 @@ def pair(args):
         f"liberty_files: {quoted(args.lib)}",
         "registers: paired",
         f"clock: {quoted(args.clock)}",
+    ]
+    if args.constant:
+        lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in
+                                               (held.split("=") for held in args.constant)) + "}")
+    lines += [
         f"ignored_cells: {quoted(PHYSICAL_CELLS)}",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
@@ -162,6 +168,8 @@ def pair(args):
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+    if args.control_off:
+        lines.append("control_rule: off")
     with open(os.path.join(args.dir, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
 
@@ -219,6 +227,10 @@ def main():
     paired.add_argument("--lib", nargs="+", required=True)
     paired.add_argument("--clock", nargs="+", required=True)
     paired.add_argument("--box", nargs="*", default=[], help="MODULE=NETLIST, a black box with that netlist's ports")
+    paired.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE, an input held on both sides")
+    paired.add_argument("--remove-port", nargs="*", default=[], help="outputs left out on both sides")
+    paired.add_argument("--control-off", action="store_true",
+                        help="no check of glitches on clocks and resets, for designs of several clocks")
     paired.add_argument("--threads", type=int, default=4)
     paired.add_argument("--wall", type=int, default=1200)
     paired.add_argument("--memory", type=int, default=16)
