@@ -32,16 +32,12 @@ $(A1)/synth/hha_top.v: $(A1)/synth/inputs.sha
 	$(call synthesize,hha_top,$(A1_TOP_FILES),$(TOP_SDC),hha_partition,$(TOP_KEEP),$(@D))
 a1-synth: $(A1)/synth/hha_top.v
 
-# The frozen A0 netlist against the patched RTL. The registers whose next state differs
-# are those that the ECO gives new logic, which comes from the patched netlist.
-$(eval $(call stage_inputs,$(A1)/differs,$(TOP)/final/hha_top.v $(A1_RTL) $(filter-out $(A1_RTL),$(A1_TOP_FILES)) $(TOP_SDC),\
-  $(EQUIV_VERSION) $(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS) $(TOP_KEEP)))
-$(A1)/differs/registers.txt: private SYNTH_SCRIPT := $(EQUIV_HINT_SCRIPT)
-$(A1)/differs/registers.txt: private EQUIV_DIR := $(A1)/differs
-$(A1)/differs/registers.txt: private EQUIV_NETLIST := $(TOP)/final/hha_top.v
+# The patched netlist against the frozen A0 netlist, register by register with scan held
+# off: the registers whose next state differs are those that the ECO gives new logic.
+$(eval $(call stage_inputs,$(A1)/differs,$(A1)/synth/hha_top.v $(TOP)/final/hha_top.v $(PART)/final/hha_partition.v,\
+  $(EQUIV_VERSION) $(SLOW_LIBS) $(MACRO_LIBS)))
 $(A1)/differs/registers.txt: $(A1)/differs/inputs.sha
-	-$(call equiv_level,hha_top,$(A1_TOP_FILES),$(TOP_SDC),hha_partition,$(TOP_KEEP),clk pclk)
-	$(EQUIV_DIFFERS) --dir $(A1)/differs/hha_top --out $@
+	$(call equiv_differs,hha_top,$(A1)/synth/hha_top.v,$(TOP)/final/hha_top.v,hha_partition=$(PART)/final/hha_partition.v,clk pclk,$(@D)/job,$@)
 
 # The new logic of each revision, cut where the routed netlist already has a net that the
 # simulation matches, so that only what is new is added
@@ -135,6 +131,33 @@ check-flat-b1: $(B1_TOP)/report.txt
 	$(FLAT_CHECK) $(foreach lef,$(B0_LEFS),--lef $(lef)) --top hha_top --final hha_top=$(B1_TOP) \
 	  --lef $(B0_VIEWS_DIR)/hha_partition.lef --block hha_partition --instances '$(FLAT_INSTANCES)' \
 	  --final hha_partition=$(B0_PART) --sdc func=$(TOP_SDC) --sdc shift=$(TOP_SHIFT_SDC) --marker report.txt --out $(FLAT)/b1
+
+# Hand-off of each ECO top, over the partition that A0 and B0 hand off unchanged
+HANDOFF_PERIOD_a1 := 833.333
+HANDOFF_PERIOD_b1 := $(B0_PERIOD)
+HANDOFF_FROM_a1_hha_top := $(A1_TOP)
+HANDOFF_FROM_b1_hha_top := $(B1_TOP)
+HANDOFF_STAGE_a1 := functional ECO on A0
+HANDOFF_STAGE_b1 := functional ECO on B0
+HANDOFF_NAME_a1 := A1
+HANDOFF_NAME_b1 := B1
+HANDOFF_PART_VIEWS_a1 := $(HANDOFF_PART_VIEWS_a0)
+HANDOFF_PART_VIEWS_b1 := $(HANDOFF_PART_VIEWS_b0)
+HANDOFF_ENV_a1 :=
+HANDOFF_ENV_b1 := $(B0_ENV)
+HANDOFF_VIEWS_a1_hha_top := $(HANDOFF)/views/a1/hha_top
+HANDOFF_VIEWS_b1_hha_top := $(HANDOFF)/views/b1/hha_top
+HANDOFF_VIEWS_STAGE_a1_hha_top := hand-off views
+HANDOFF_VIEWS_STAGE_b1_hha_top := hand-off views
+$(foreach revision,a1 b1,$(eval $(call handoff_top_views,$(revision))) \
+  $(eval $(call handoff_level,$(revision),hha_top)) $(eval $(call handoff_manifest,$(revision),hha_top)))
+
+.PHONY: handoff-a1 handoff-b1 handoff-a1-hha_top handoff-b1-hha_top
+handoff-a1: handoff-a1-hha_top
+handoff-b1: handoff-b1-hha_top
+handoff-a1-hha_top: $(HANDOFF)/a1/hha_top/manifest.txt
+handoff-b1-hha_top: $(HANDOFF)/b1/hha_top/manifest.txt
+handoff: handoff-a1 handoff-b1
 
 .PHONY: a1 b1 a1-differs a1-patch
 a1-differs: $(A1)/differs/registers.txt

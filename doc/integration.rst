@@ -257,6 +257,72 @@ top GDS holds the B0 partition GDS.  A flat check of B0 takes the B0 top
 netlist, the B0 partition netlist in all eight places and the B0 SPEF of each
 level, all from ``build/handoff/b0/``.
 
+Revisions A1 and B1
+-------------------
+
+Release 1.1 adds A1 and B1, a functional ECO on the routed top of A0 and of
+B0.  It changes the APB register block alone.  A configuration reload after a
+core reset ends at the core's acknowledge, so that every APB access completes
+within 12 ``pclk`` cycles again, and the APB side follows the core's reset
+state through its own reset.  The interface specification gives both changes
+and the errata of release 1.0.  The partition, its layout, its views and its
+sign-off are A0's in A1 and B0's in B1, unchanged.
+
+The ECO adds 9 cells in free sites next to the APB block's state register,
+removes the 2 cells of the old logic that fed nothing else, and routes again
+only the nets whose pins changed.  No cell moves, and the clock tree, ports,
+pins and outline are the start's.  B1 is the same change on B0's routed
+top, rather than A1 taken through B0's timing rounds again.  It keeps B0's
+Vt swaps and views as they were signed off, the ECO's logic runs at the slow
+``pclk``, and the instances that B1 changes against A0 stay at B0's 0.2% and
+the 11 cells of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Revision
+     - Top
+     - Partition
+     - ``core_clk``
+   * - A0
+     - A0 layout
+     - A0
+     - 833.333 ps
+   * - B0
+     - B0 round on A0
+     - B0
+     - 800 ps
+   * - A1
+     - ECO on A0's top
+     - A0, the same files
+     - 833.333 ps
+   * - B1
+     - ECO on B0's top
+     - B0, the same files
+     - 800 ps
+
+The top's LEF of A1 and B1 is the same as that of A0 and B0 in outline, pins
+and blockages, so a chip floorplan holds for all four.  The hand-off of A1
+and B1 (``build/handoff/a1/hha_top/`` and ``build/handoff/b1/hha_top/``)
+holds the top alone.  An A1 chip takes its partition from
+``build/handoff/a0/hha_partition/`` and a B1 chip from
+``build/handoff/b0/hha_partition/``, and the top's Liberty of each was
+written over those views.
+
+A later fix after masks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has no spare cells, so any further logic change needs new cells and
+therefore the base layers again, as this ECO did.  A metal-only fix would
+need spare cells placed before routing: a few dozen gates (inverters, NAND2,
+NOR2, AOI22, a flop or two of the scan type) spread over the APB block, the
+query control and the merge engine, with tied inputs, held by ``dont_touch``
+and counted in the power and IR figures.  The fix would then reconnect them
+with the metal and via layers alone, and its sign-off would keep
+``base_layers`` frozen.  A DRC and LVS of the spares as placed, and a
+scan-chain decision for spare flops, would come first.
+
 Clock latency of the partition
 ------------------------------
 

@@ -319,39 +319,51 @@ Accesses to registers that are held on the APB side alone complete with no
 wait state, but for the case of the configuration reload below.  The bound
 of 12 cycles holds for every access, the reload's cases included.
 
-Configuration reload.  Once the APB side sees the core leave reset
-(``CORE_STATE[0]`` turns from 1 to 0), it carries the programmed
-configuration to the core once, before any other request, in the first
-``pclk`` cycle in which its logic is idle and no access to a register held
-on the APB side alone is in its setup phase (such an access is served at
-once, as usual):
+Configuration reload.  After a core reset the APB side carries the
+programmed configuration to the core once, before any other request.  Let C0
+be the first ``pclk`` cycle in which a read of ``CORE_STATE`` would return 0
+after the reset.  Each case below was measured at both core periods:
 
-* If an access that the core must take is in its setup phase in that cycle,
-  the configuration travels with it as one request, and the access waits as
-  any other.
-* Otherwise the configuration leaves as a request of its own, the reload.
-  The reload answers no access, so it ends in the cycle in which the core's
-  acknowledge is first seen, without the three cycles of hold that an
-  access's answer waits for.
-* An access of any kind whose setup phase falls in a cycle of the reload,
-  from the cycle after the reload leaves to the cycle in which it ends,
-  waits for it with ``pready`` low.  It is then served as if it had started
-  in the cycle after the reload ended: a local access completes at once, and
-  any other goes to the core as a request of its own.  Either way ``pready``
-  is low for at most 12 cycles in all.
-* A core reset that is seen while the reload is under way ends it, and the
-  reload is sent again once the core leaves that reset; an access waiting
-  behind it is then served as the Resets section below gives for an access
-  during a core reset.  An APB reset abandons the reload with every other
-  APB activity, and no reload follows it.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-Erratum of release 1.0 (revisions A0 and B0).  There the reload held
+   * - Setup phase of the next access
+     - Outcome
+   * - In C0, an access that the core must take
+     - The configuration travels with it as one request, and the access
+       waits as any other (7 cycles)
+   * - In C0, a local access
+     - Served at once; the reload leaves when the logic is next idle
+   * - None in C0
+     - The reload leaves alone in C0.  It answers no access, so it ends as
+       soon as the core's acknowledge is seen, without the three cycles of
+       hold that an access's answer waits for, in C0+4
+   * - In C0+1 to C0+4, any access
+     - Waits for the reload with ``pready`` low, then is served as if it had
+       started after it: a local access completes at once (4 cycles in all in
+       C0+1, one fewer for each later cycle), and any other goes to the core
+       as its own request (11 cycles in all in C0+1, one fewer for each later
+       cycle)
+   * - From C0+5
+     - As without a reload
+
+A core reset that the APB side sees while the reload is under way ends it,
+and the reload is sent again once the core leaves that reset.  An access
+waiting behind it is then served as the Resets section gives for an access
+during a core reset.  An APB reset abandons the reload with every other APB
+activity, and no reload follows it (but see the Resets section for a request
+already on its way).
+
+Errata of release 1.0 (revisions A0 and B0).  There the reload held
 ``pready`` low for three cycles of hold after the acknowledge, like an
-access.  An access whose setup phase fell one ``pclk`` cycle after
-``CORE_STATE[0]`` had read 0, with the bus idle in between, waited up to 14
-cycles in all (13 when two cycles after), and a local access in the same
-place waited too.  Revisions A1 and B1 (release 1.1) end the reload at the
-acknowledge, which restores the bound of 12 for every access.
+access.  An access with its setup phase in C0+1 waited 14 cycles in all (13
+in C0+2, 12 in C0+3), and a local access 7 (6, 5 and so on).  And with
+``rst_n`` held low, an access in the first cycle after an APB reset read
+``CORE_STATE`` as 0, and a configuration write there completed with
+``pslverr`` though it was stored.  Revisions A1 and B1 (release 1.1) end the
+reload at the acknowledge, which restores the bound of 12 for every access,
+and follow the core's reset state through an APB reset.
 
 .. list-table::
    :header-rows: 1
@@ -401,18 +413,25 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        ``CORE_STATE[0]`` reads 1, a configuration write is stored and
        completes without error, a command, a core register read or a write
        to ``ERRORS`` completes with ``pslverr``, and an access waiting for the core completes with
-       ``pslverr``.  Once the core is out of reset the programmed
-       configuration is carried to it again, once, as Order of accesses
-       gives.
+       ``pslverr``.  A configuration write that completes so still leaves
+       its value in the register, as one stored during the reset does.
+       Once the core is out of reset the programmed configuration is
+       carried to it again, once, as Order of accesses gives.
    * - ``presetn`` alone
      - Every APB register returns to its reset value, ``irq`` falls, and an
        access in progress is abandoned.  An access in the first cycles after
        release is held with ``pready`` low until the APB logic is out of
-       reset, then completes normally.
+       reset, then completes normally.  ``CORE_STATE`` shows the core's
+       reset state from the first access after the release, since the APB
+       side follows it through its own reset (in release 1.0 it read 0 for
+       one cycle, see below).
      - The running query, the core configuration and the core registers are
-       unchanged.  No command is issued to the core.  An access that the core
-       had already served before the APB reset stays in effect, and any other
-       is dropped.
+       unchanged.  No command is issued to the core by the reset.  The APB
+       logic takes the reset at the second ``pclk`` edge after ``presetn``
+       falls and the core sees it a few core cycles later, so a request
+       that was on its way when ``presetn`` fell, or that left at the first
+       edge after, can still be served up to about 15 ns after the fall, and
+       then stays in effect.  Any other is dropped.
    * - Both
      - As each alone
      - As ``rst_n`` alone

@@ -96,10 +96,10 @@ to = ["u_core_regs.captured_tag", "u_core_regs.captured_select", "u_core_regs.ca
 reason = "held data: the APB side holds each field from before its request toggle until the core's acknowledge returns, and the core captures it only on the synchronized toggle"
 
 
-# B0's routed top is the start. The ECO adds the new logic of the two state registers of
+# B0's routed top is the start. The ECO adds the new logic of four registers of
 # the APB block in free sites and re-routes only the nets it touches; no cell moves.
 [frozen]
 start = "build/b0/hha_top/round1/hha_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_19828_", "_19830_"]
-reason = "the two cells of the old next-state logic of u_apb_regs.state[0] and state[1] that fed nothing else, which the ECO removes (build/b1/hha_top/removed.txt)"
+except = ["_19828_", "_19830_", "_21370_", "_21626_"]
+reason = "the four cells of the old logic of the APB block that fed nothing else once the ECO rewired u_apb_regs.state[0], state[1] and the two stages of u_apb_regs.u_core_reset_sync, which the ECO removes (build/b1/hha_top/removed.txt)"

@@ -10,7 +10,21 @@
  module hha_apb_regs (
    input  logic        pclk,
    input  logic        rst_n,
-@@ -330,10 +331,14 @@
+@@ -95,10 +96,11 @@
+   logic [31:0] access_rdata;
+   logic [3:0]  core_select;
+ 
+-  // Crossing inputs
++  // Crossing inputs. The core's reset state is followed through an APB reset too, so
++  // that an access just after one sees the core as it is, not as out of reset.
+   hha_sync u_core_reset_sync (
+     .clk   (pclk),
+-    .rst_n (rst_n),
++    .rst_n (1'b1),
+     .d     (core_reset_state),
+     .q     (core_reset_seen)
+   );
+@@ -330,10 +332,14 @@
              end
              if (hold == 2'd3) begin
                ready_reg <= serving_access;
