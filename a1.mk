@@ -124,7 +124,7 @@ check-xprop-b1-top: $(B1_TOP)/hha_top.v
 check-flat-a1: $(A1_TOP)/report.txt
 	$(FLAT_CHECK) --top hha_top --final hha_top=$(A1_TOP) --lef $(PART)/abstract/hha_partition.lef \
 	  --block hha_partition --instances '$(FLAT_INSTANCES)' --final hha_partition=$(FLAT_PART_FINAL) \
-	  --sdc func=$(TOP_SDC) --sdc shift=$(TOP_SHIFT_SDC) --marker report.txt --out $(FLAT)/a1
+	  --sdc func=$(TOP_SDC) --sdc shift=$(TOP_SHIFT_SDC) --marker hha_top=report.txt --out $(FLAT)/a1
 
 check-flat-b1: $(B1_TOP)/report.txt
 	LEFS='$(LEFS) $(B0_LEFS)' SLOW_LIBS='$(B0_SLOW_LIBS)' FAST_LIBS='$(B0_FAST_LIBS)' HHA_CORE_PERIOD_PS=$(B0_PERIOD) \

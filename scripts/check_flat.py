@@ -411,8 +411,9 @@ def main():
     parser.add_argument("--instances", default="", help="instances of the block, by name")
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE")
     parser.add_argument("--corners", default="slow fast")
-    parser.add_argument("--marker", default="checks.json",
-                        help="the file that a level's last stage writes last (an ECO round: report.txt)")
+    parser.add_argument("--marker", action="append", default=[], metavar="[LEVEL=]FILE",
+                        help="the file that a level's last stage writes last (default checks.json; "
+                             "an ECO: report.txt), for every level or for one")
     parser.add_argument("--lef", action="append", default=[], help="LEF files for the masters' sizes")
     parser.add_argument("--script", default="scripts/flat_timing.tcl")
     parser.add_argument("--run", required=True, help="tool command with {script} and {log} in it")
@@ -455,10 +456,14 @@ def check(args, result):
         if not Path(path).is_file():
             raise CannotRun(f"missing: {path}")
 
+    markers = {}
+    for item in args.marker:
+        level, _, name = item.rpartition("=")
+        markers[level or "*"] = name
     levels = {}
     for item in args.final:
         level, _, folder = item.partition("=")
-        levels[level] = final_files(level, folder, args.marker)
+        levels[level] = final_files(level, folder, markers.get(level, markers.get("*", "checks.json")))
     if args.top not in levels:
         raise CannotRun(f"no final folder given for {args.top}")
     instances = args.instances.split()
