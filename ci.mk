@@ -41,12 +41,17 @@ ci-model:
 
 # function checks at each level, each run in its own folder
 CI_FUNCTION := lock,design,bench,coverage,mutants
-ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-hha_top_a1
 define function_rule
 ci-function-$(1):
 	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION) --out $(CI_OUT)/$(1)-function
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
+
+# The ECO revisions' patched RTL and testbench, which make writes from the patches
+.PHONY: ci-function-hha_top_a1
+ci-function-hha_top_a1: a1-sources
+	$(SIGNOFF) run signoff/hha_top_a1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/hha_top_a1-function
 
 # constraints and taps on each level's placed design
 ci-early:
