@@ -60,3 +60,4 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 015,5b5d482,hha_top_b0,signoff (release),800,20.1,0.0,3.1,0,0,30215,182834,SIGNOFF PASS 30 checks; IR drop 1.29% and 1.11% with 417.8 mW; whole make signoff 3 h 55 min
 015,5b5d482,flat,own checks (release),833.333,1.3,0.0,5.6,0,,422669,,make check-flat and check-flat-b0 (B0 +11.7 / +5.5 ps) within make signoff; check-own and check-floorplan pass
 016,2c35181,hha_top,signoff (lock design bench coverage mutants only),833.333,,,,,,,,bench passes 27.1 s; lines 99.5% branches 96.2%; mutants 90% control 75% (control mutant 93 caught)
+017,f991617,hha_top_a1,signoff (design bench coverage mutants only),833.333,,,,,,,,A1 bench: every access within 12 pclk cycles (A1 waits at most 11 after a core reset; release 1.0 fails with 14 and 13); lines 99.5% branches 96.4%; mutants 90% control 75%; bench 36.3 s on a loaded machine
