@@ -83,7 +83,12 @@
    task automatic test_core_reset(input string names [$]);
      string       name;
      logic [30:0] tag;
-@@ -1224,6 +1223,152 @@
+@@ -1220,10 +1219,156 @@
+     if (apb_abandoned) fail("write abandoned by a core reset");
+     apb_read(QUERY_TAG);
+     tag = apb_data[30:0];
+-    if (tag != 31'h23 && tag != 31'h22) fail($sformatf("QUERY_TAG reads %08h", apb_data));
++    if (tag != 31'h23) fail($sformatf("QUERY_TAG reads %08h after a write that met a core reset", apb_data));
      wait_core_state(1'b0);
      wait_core_idle();
      run_probe_query(tag);
@@ -236,12 +241,35 @@
    endtask
  
    // APB reset alone in mid-query: the query goes on untouched
-@@ -1322,6 +1467,120 @@
+@@ -1322,6 +1467,143 @@
      open_query(case_enable, case_tag, 1'b1);
      wait_query_done(case_force_end);
      check_query_end(1'b1);
 +
 +    test_random_resets(9);
++
++    // An APB reset while the core is held in reset. The accesses just after the APB
++    // release see the core in reset: CORE_STATE reads 1 and configuration writes are
++    // stored without error, and the reload takes them to the core once it is out.
++    wait_core_state(1'b0);
++    wait_core_idle();
++    fork
++      pulse_core_reset(5.0 * RESET_LENGTH);
++      begin
++        #(RESET_LENGTH);
++        pulse_apb_reset(RESET_LENGTH);
++        apb_start_now = 1'b1;
++        read_expect(CORE_STATE, 32'h1, 32'h1);
++        write_ok(CHANNEL_ENABLE, 32'h07);
++        write_ok(OUTPUT_THRESHOLD, 32'h3);
++        write_ok(QUERY_TAG, 32'h41);
++        write_ok(IRQ_ENABLE, 32'h1);
++        read_expect(CORE_STATE, 32'h1, 32'h1);
++      end
++    join
++    wait_core_state(1'b0);
++    wait_core_idle();
++    run_probe_query(31'h41);
 +  endtask
 +
 +  // Accesses in a loop until a reset starts
@@ -357,7 +385,7 @@
    endtask
  
    // Small query, then the length of an undisturbed configuration write in pclk cycles
-@@ -1382,6 +1641,71 @@
+@@ -1382,6 +1664,71 @@
      check_probe_record(previous);
      check_query_end(1'b1);
      $display("core reset released in %0d steps, done at %0.1f us", last - first + 1, $realtime / 1000.0);
@@ -429,7 +457,7 @@
    endtask
  
    // APB reset released in every pclk cycle around a configuration write
-@@ -1433,6 +1757,113 @@
+@@ -1433,6 +1780,113 @@
        run_probe_query(tag, 1'b0);
      end
      $display("APB reset released in %0d steps, done at %0.1f us", last - first + 1, $realtime / 1000.0);
@@ -543,7 +571,7 @@
    endtask
  
    // A beat offered with tlast as software ends the query stays with the scan
-@@ -1711,8 +2142,10 @@
+@@ -1711,8 +2165,10 @@
  
      // Watchdog, a few times the longest run seen on the RTL
      if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 40.0 + 30.0 * names.size();
