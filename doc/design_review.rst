@@ -343,4 +343,101 @@ corrected and the testbench now runs the case.
        change.
      - Bench ``core_reset`` run (one idle cycle after ``CORE_STATE[0]``
        reads 0); it fails with the bound set to 13
+     - specification corrected in release 1.0, fixed in release 1.1
+       (below)
+
+Review of the release 1.1 change
+--------------------------------
+
+Release 1.1 ends a configuration reload that is sent alone at the core's
+acknowledge (revisions A1 and B1).  The change, the changed sections of the
+interface specification (Order of accesses, Resets) and the plan's crossing
+section were reviewed by an engineer who had no part in them, with only the
+requirements and those sections at hand.  The review drove the patched RTL
+with a directed testbench of its own at both core periods and four clock
+phases: an access of each kind in each ``pclk`` cycle of the reload, a core
+or APB reset in each cycle of the reload and of the access behind it, the
+held-data rule, and the order of configuration writes and commands.  It
+found no fault in the change itself (worst wait 11 cycles, every capture
+equal to its launch, every OPEN with the configuration written before it).
+Its findings and a point from the testbench work follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 26 20 10
+
+   * - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+     - Status
+   * - With ``rst_n`` held low, an APB reset and an access in its release
+       cycle: ``CORE_STATE`` reads 0 and a configuration write completes
+       with ``pslverr``, because the APB side's synchronizer of the core's
+       reset state was reset to "out of reset" by ``presetn``.  Also in
+       release 1.0.
+     - moderate
+     - The synchronizer takes no reset, so it follows the core's reset state
+       through an APB reset (RTL patch of A1 and B1, one of the four
+       registers that the ECO changes).
+     - Bench ``both_reset`` run (APB reset inside a held core reset, then
+       ``CORE_STATE``, three configuration writes and the probe query that
+       shows the reload); it fails on release 1.0's RTL with ``register 01c
+       reads 00000000``
+     - fixed in A1 and B1
+   * - A request whose toggle moves at the first ``pclk`` edge after
+       ``presetn`` falls, or that is already on its way, is still served by
+       the core up to about 14 ns after the fall (an OPEN, or a reload),
+       where the Resets section said that only what the core had served
+       before the APB reset stays.  Also in release 1.0.
+     - moderate
+     - The APB logic takes its reset at the second edge after ``presetn``
+       falls and the core sees it a few core cycles later, so no design can
+       drop a request already in flight.  The Resets section now gives the
+       window.
+     - Bench ``sweep_apb`` run (APB reset in each cycle of a write and of a
+       reload; either outcome inside the window, the registers cleared and
+       no reload after it)
      - specification corrected
+   * - A configuration write that waits for the core when a core reset is
+       seen completes with ``pslverr``, yet its value stays in the register
+       and the reload takes it to the core.  The specification did not say.
+     - minor
+     - The Resets section says that the value stays and is reloaded.
+     - Bench ``core_reset`` run (a write in flight at a core reset must read
+       back its new value, and the next query uses it)
+     - specification corrected
+   * - The plan's crossing section still described release 1.0's reload and
+       did not say why the reload may skip the hold.
+     - moderate
+     - The plan now gives release 1.1's reload, the 11-cycle worst wait and
+       the reason: a false match from a core reset only ends the reload
+       early, and the reset brings another reload.
+     - Review's skew model (reset state one cycle behind the acknowledge):
+       no lost or repeated configuration
+     - corrected
+   * - The bound of 12 has one cycle of margin (11 measured), and rests on
+       the core answering a request within one ``pclk`` cycle.
+     - minor
+     - The plan states the assumption and its figure (about 9 core cycles,
+       under 8 ns at either core period).
+     - Bench ``core_reset`` run at 0.833 and 0.8 ns (waits 11, 10, 9, 8 in
+       C0+1 to C0+4)
+     - documented
+   * - Parts of the reload text named internal events that the ports do not
+       show.
+     - minor
+     - The reload is now given case by case from C0, the first cycle in
+       which ``CORE_STATE`` reads 0.
+     - Bench ``core_reset`` reload sweep
+     - corrected
+   * - With no idle cycle after ``CORE_STATE`` first reads 0, an OPEN goes
+       with the reload while the core is still in its CLEAR after reset, and
+       is refused with ``pslverr`` (found while writing the A1 testbench).
+     - minor
+     - As the command table gives.  The Resets section now says that
+       ``CORE_STATE`` reading 0 is not yet IDLE.
+     - Bench ``core_reset`` reload sweep (the refusal is allowed only within
+       200 core cycles of the release, and OPEN is then given again)
+     - specification clarified
+

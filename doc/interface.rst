@@ -408,7 +408,9 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        reset at the third clock edge after it, so no beat is accepted by
        logic in reset.  ``result_tvalid`` falls with the assertion too.  After
        release the core runs CLEAR (128 cycles and a few
-       more) and enters IDLE.
+       more) and enters IDLE.  ``CORE_STATE[0]`` reads 0 from the start of
+       that CLEAR, so a command given before ``STATUS`` shows IDLE can
+       still complete with ``pslverr``.
      - The APB registers keep their values.  While the core is in reset,
        ``CORE_STATE[0]`` reads 1, a configuration write is stored and
        completes without error, a command, a core register read or a write

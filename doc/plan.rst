@@ -520,7 +520,12 @@ acknowledge.  The hold guards against a false match when a core reset flips the
 acknowledge toggle ahead of the reset state.  For the reload such a match only
 ends it early, and the core reset that caused it brings another reload once the
 core leaves reset, so nothing is lost.  The access behind it then waits at most
-the 12 cycles that every access has.
+11 cycles (measured at both core periods), against the 12 that every access
+has.  That margin of one cycle assumes that the core answers a request within
+one ``pclk`` cycle: about 9 core cycles from the toggle's arrival to the
+acknowledge, under 8 ns at either core period.  The APB side's synchronizer
+of the core's reset state takes no reset in release 1.1, so after an APB
+reset it shows the core as it is from the first cycle.
 
 An access that the core has already acted on when an APB reset arrives stays
 done, and one whose request the core has not yet acted on is dropped.  Either
