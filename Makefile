@@ -249,7 +249,8 @@ include cells.mk
 # project's own checks (flat timing of every revision among them). Every run writes its
 # figures to the record. SIGNOFF_FLAGS=--release makes a release, which compares the figures
 # with the committed record and may not write it, since the command refuses both at once.
-# Four top runs go side by side, so each takes SIGNOFF_TOP_CORES. Every step runs and any
+# Four top runs go side by side, so each takes SIGNOFF_TOP_CORES. Last, the DRC windows that
+# each ECO touches are held against those that its run drew. Every step runs and any
 # failure fails the target; signoff-steps/ in the build folder holds each step's log, and
 # the steps' start and end times in steps.txt.
 SIGNOFF_FLAGS := --record
@@ -275,4 +276,5 @@ signoff:
 	  $(call signoff_run,hha_partition_b0,$(SIGNOFF_CORES)); $(call signoff_pair,hha_top_b0,hha_top_b1); \
 	  wait $$c || s=1; exit $$s ) & b0=$$!; \
 	wait $$a0 || s=1; wait $$b0 || s=1; \
+	$(call signoff_step,eco-windows,$(MAKE) eco-windows); \
 	cat $(SIGNOFF_STEPS)/steps.txt; exit $$s

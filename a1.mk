@@ -159,6 +159,18 @@ handoff-a1-hha_top: $(HANDOFF)/a1/hha_top/manifest.txt
 handoff-b1-hha_top: $(HANDOFF)/b1/hha_top/manifest.txt
 handoff: handoff-a1 handoff-b1
 
+# The DRC windows that each ECO touches, against those that its sign-off run has drawn;
+# ECO_DRC_SEEDS lists further runs as SEED=FOLDER (--only drc --seed SEED --out FOLDER).
+ECO_DRC_SEEDS :=
+.PHONY: eco-windows
+eco-windows:
+	@status=0; for revision in a1 b1; do \
+	  $(PYTHON) scripts/eco_windows.py --def $(BUILD)/$$revision/hha_top/hha_top.def \
+	    --added $(BUILD)/$$revision/hha_top/added.txt --rerouted $(BUILD)/$$revision/hha_top/rerouted.txt \
+	    --drc default=$(BUILD)/signoff/hha_top_$$revision/drc $(ECO_DRC_SEEDS) \
+	    --out $(BUILD)/$$revision/hha_top/windows.txt || status=1; \
+	done; exit $$status
+
 .PHONY: a1 b1 a1-differs a1-patch
 a1-differs: $(A1)/differs/registers.txt
 a1-patch: $(A1)/patch.json $(BUILD)/b1/patch.json
