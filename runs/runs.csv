@@ -61,3 +61,8 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 015,5b5d482,flat,own checks (release),833.333,1.3,0.0,5.6,0,,422669,,make check-flat and check-flat-b0 (B0 +11.7 / +5.5 ps) within make signoff; check-own and check-floorplan pass
 016,2c35181,hha_top,signoff (lock design bench coverage mutants only),833.333,,,,,,,,bench passes 27.1 s; lines 99.5% branches 96.2%; mutants 90% control 75% (control mutant 93 caught)
 017,f991617,hha_top_a1,signoff (design bench coverage mutants only),833.333,,,,,,,,A1 bench: every access within 12 pclk cycles (A1 waits at most 11 after a core reset; release 1.0 fails with 14 and 13); lines 99.5% branches 96.4%; mutants 90% control 75%; bench 36.3 s on a loaded machine
+018,16a7acd,hha_top_a1,functional ECO (flow),833.333,9.8,0.0,3.1,0,1,,,11 cells added 4 removed 0 resized or moved; 35 nets routed again; flow setup and hold as A0 (+9.8 / +3.1 ps); the router marker is A0's; proved equal to the patched RTL
+018,16a7acd,hha_top_b1,functional ECO (flow),800,20.2,0.0,3.0,0,1,,,the same 11 cells and 4 removed on B0's routed top; 109 of A0's 47949 instances changed with B0's swaps (0.23%); proved equal to the patched RTL
+018,16a7acd,hha_top_a1,signoff,833.333,20.6,0.0,3.3,0,0,31203,182834,SIGNOFF PASS 30 checks; 411.95 mW; frozen keeps placement but for the 4 removed cells; bench patch of 16a7acd (see run record)
+018,16a7acd,hha_top_b1,signoff,800,20.1,0.0,3.1,0,0,31203,182834,SIGNOFF PASS 30 checks; 417.77 mW; 10 G tuples/s; bench patch of 16a7acd (see run record)
+018,16a7acd,flat,own checks,833.333,1.3,0.0,6.0,0,,422756,,make check-flat-a1 (B1 at 0.8 ns +11.7 / +6.0 ps with check-flat-b1); scan shift and four-state reset pass on both ECO netlists; make eco-windows 2 of 2 windows drawn for each

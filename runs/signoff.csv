@@ -40,6 +40,21 @@ hha_top,synth_cells,30215
 hha_top,timed_endpoints,37827
 hha_top,tuple_rate_gps,9.6
 hha_top,wire_length_um,556436
+hha_top_a1,bench_tuples_per_cycle,8
+hha_top_a1,cell_area_um2,6599.14
+hha_top_a1,core_area_um2,182834
+hha_top_a1,die_area_um2,182834
+hha_top_a1,excepted_endpoints,768
+hha_top_a1,exceptions,18
+hha_top_a1,hold_slack_ns,0.003267
+hha_top_a1,max_delays_ns,12.5
+hha_top_a1,period_ns,0.833333
+hha_top_a1,power_mw,411.945
+hha_top_a1,setup_slack_ns,0.020641
+hha_top_a1,synth_cells,31203
+hha_top_a1,timed_endpoints,37827
+hha_top_a1,tuple_rate_gps,9.6
+hha_top_a1,wire_length_um,556511
 hha_top_b0,bench_tuples_per_cycle,8
 hha_top_b0,cell_area_um2,6598.66
 hha_top_b0,core_area_um2,182834
@@ -55,3 +70,18 @@ hha_top_b0,synth_cells,30215
 hha_top_b0,timed_endpoints,37827
 hha_top_b0,tuple_rate_gps,10
 hha_top_b0,wire_length_um,556436
+hha_top_b1,bench_tuples_per_cycle,8
+hha_top_b1,cell_area_um2,6599.14
+hha_top_b1,core_area_um2,182834
+hha_top_b1,die_area_um2,182834
+hha_top_b1,excepted_endpoints,768
+hha_top_b1,exceptions,18
+hha_top_b1,hold_slack_ns,0.003101
+hha_top_b1,max_delays_ns,12.4
+hha_top_b1,period_ns,0.8
+hha_top_b1,power_mw,417.765
+hha_top_b1,setup_slack_ns,0.020123
+hha_top_b1,synth_cells,31203
+hha_top_b1,timed_endpoints,37827
+hha_top_b1,tuple_rate_gps,10
+hha_top_b1,wire_length_um,556511

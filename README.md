@@ -9,7 +9,9 @@ hardened partition (`hha_partition`: a four-row count-min sketch in eight
 register files and a space-saving table of 68 entries), placed eight times
 under the top (`hha_top`: the merge engine, query control and an APB4
 register port on its own clock).  Revision A0 targets 1.20 GHz and B0
-1.25 GHz by a timing ECO on the frozen A0 netlist.
+1.25 GHz by a timing ECO on the frozen A0 netlist.  Revisions A1 and B1 are
+a functional ECO of the APB register block on the routed tops of A0 and B0
+(release 1.1), with the partitions unchanged.
 
 ![Top level routed, run 014](doc/images/hha_top_routed.png)
 
@@ -21,6 +23,30 @@ the output stage's region in the east strip beside P3, and the 80 x 60 um
 keep-out at the south edge.
 
 ## Targets and results
+
+**Revisions A1 and B1** (run 018, configurations and ECO scripts of commit
+16a7acd, on the A0 and B0 layouts of release 1.0) end a configuration
+reload that is sent alone at the core's acknowledge, so every APB access
+completes within 12 `pclk` cycles again (release 1.0 waited up to 14), and
+let the APB side follow the core's reset state through an APB reset.  The
+RTL and bench changes are patches in `eco/a1/`, applied to copies in the
+build folder, so release 1.0's sources are untouched.  The ECO (`make a1`,
+`make b1`) adds 11 cells in free sites, removes 4, moves none and routes 35
+nets again on each routed top, and each ECO netlist is proved equal to the
+patched RTL.  Whole runs with `--record`: `hha_top_a1` SIGNOFF PASS, 30
+checks (setup +20.6 ps SS, hold +3.3 ps FF, 411.95 mW, `frozen` with ports,
+pins, pin order, outline, clock tree and placement kept but for the 4
+removed cells); `hha_top_b1` SIGNOFF PASS, 30 checks (0.8 ns, +20.1 /
++3.1 ps, 417.8 mW, 10 G tuples/s).  Flat timing passes (A1 +1.30 / +6.01 ps,
+B1 +11.74 / +6.01 ps), as do the scan shift and four-state reset checks on
+both ECO netlists.  The ECO touches two DRC windows, and the default draw of
+both runs drew both.  The patched bench fails on release 1.0's RTL (waits of
+14 and 13 cycles, and `CORE_STATE` read as 0 after an APB reset inside a
+core reset).  The bench in `eco/a1/` changed while the whole runs ran (its
+final form is 372f087), so its function checks were run again on it: see
+`runs/018-eco-a1-b1.rst`.  **Release 1.1 is not made yet**: one
+`make signoff SIGNOFF_FLAGS=--release` of all four revisions from a clean
+clone beside the working checkout has not run.
 
 **Release 1.0** is built from commit 5b5d482 (run 015).  From a clean clone
 with an empty build folder, one `make signoff SIGNOFF_FLAGS=--release`
@@ -79,6 +105,10 @@ top, 13 in the partition); the windows not drawn were not checked by it.
 | B0 ECO | 1.25 GHz, at most 3% of instances | partition -14.6 to +19.9 ps after 347 SLVT swaps (0.74%, run 013), top -11.5 to +20.2 ps after 94 (0.20%, run 014), hold +9.4 and +3.0 ps; each proved equal to the RTL and to its A0 netlist | `make b0` |
 | B0 sign-off | SIGNOFF PASS at 1.25 GHz | partition SIGNOFF PASS, 29 checks (setup +20.3 ps SS at 0.8 ns, hold +9.4 ps FF, 49.8 mW), repeated in run 014 on the GDS as now written; top: SIGNOFF PASS, 30 checks (setup +20.1 ps SS at 0.8 ns, hold +3.1 ps FF, IR drop 1.29% and 1.11%, 417.8 mW, goals with 10 G tuples/s and 0.8 ns), record written | `signoff run --record`, runs 013 and 014 |
 | Flat timing, B0 at 0.8 ns | no negative slack | +11.7 ps setup SS, +5.5 ps hold FF | `make check-flat-b0`, run 014 |
+| APB wait, every access | at most 12 `pclk` cycles | A1 and B1: at most 11 (7 to 11 after a core reset, 0 to 4 for a local access), at 0.833 and 0.8 ns; A0 and B0 up to 14 (erratum of release 1.0) | bench `core_reset` run, runs 017 and 018 |
+| Functional ECO (A1, B1) | the change alone, scripted and proved | 11 cells added, 4 removed, 0 resized or moved, 35 nets routed again on each top; B1 109 of A0's 47,949 instances changed (0.23%) with B0's swaps; each netlist equal to the patched RTL | `make a1`, `make b1`, run 018 |
+| A1 and B1 sign-off | SIGNOFF PASS | A1: SIGNOFF PASS, 30 checks (+20.6 ps setup SS, +3.3 ps hold FF, 411.95 mW, frozen placement but for the removed cells); B1: SIGNOFF PASS, 30 checks (0.8 ns, +20.1 / +3.1 ps, 417.8 mW, 10 G tuples/s), records written | `signoff run --record`, run 018 |
+| Flat timing, A1 and B1 | no negative slack | A1 +1.30 / +6.01 ps, B1 (0.8 ns) +11.74 / +6.01 ps | `make check-flat-a1`, `check-flat-b1`, run 018 |
 | Scan chains | at most 400 flops | 350 (partition), 393 (top) | scan shift check, run 014 |
 | SLVT share | at most 32% of cells | A0 0% at both levels; B0 0.74% (partition) and 0.20% (top) of logic cells | `make b0-rounds`, runs 013 and 014 |
 | Partition power, IR drop | 0.8% of the supply | 49.2 mW (estimate: typical-only register-file views), IR passes | sign-off `power`, `ir`, run 013 |
@@ -98,15 +128,26 @@ is positive):
 | B0 (0.8 ns), hha_partition | 014 | shift | +4549.4 | +23.8 | +4664.6 | +15.4 | +4725.7 | +9.4 |
 | B0 (0.8 ns), hha_top | 014 | func | +20.1 | +22.5 | +131.6 | +12.6 | +179.8 | +3.1 |
 | B0 (0.8 ns), hha_top | 014 | shift | +3561.1 | +22.5 | +4007.5 | +12.6 | +4257.3 | +3.1 |
+| A1 (0.833 ns), hha_top | 018 | func | +20.6 | +22.5 | +132.4 | +12.6 | +187.4 | +3.3 |
+| A1 (0.833 ns), hha_top | 018 | shift | +3558.8 | +22.5 | +4006.1 | +12.6 | +4256.3 | +3.3 |
+| B1 (0.8 ns), hha_top | 018 | func | +20.1 | +22.5 | +131.6 | +12.6 | +179.8 | +3.1 |
+| B1 (0.8 ns), hha_top | 018 | shift | +3558.8 | +22.5 | +4006.1 | +12.6 | +4256.3 | +3.1 |
 
 Each row is the worst of the command's setup and output-setup (or hold and
 output-hold) items; the top's rows come from its Liberty view of the
 partition, and flat timing (above) covers the paths inside the partitions.
+A1 and B1 use the A0 and B0 partitions as they are, so their partition rows
+are A0's and B0's.  The ECO costs 2.3 ps of shift-mode setup at SS on an APB
+path with 3.56 ns to spare, and nothing elsewhere.
 
 ## What is closed and what is open
 
 Closed: release 1.0 (run 015), with SIGNOFF PASS at both levels of both
-revisions from one `make signoff SIGNOFF_FLAGS=--release` on a clean checkout.  Also
+revisions from one `make signoff SIGNOFF_FLAGS=--release` on a clean checkout.
+The functional ECO of A1 and B1 on the routed tops, with its whole sign-off
+runs, flat timing, proofs, scan and reset checks and the DRC of every window
+that it touches (run 018), and the independent review of the change with a
+test for each finding (`doc/design_review.rst`).  Also
 closed: the specification, interface and review table (`doc/`), the
 reference model, the whole RTL at full size, the self-checking testbench with
 coverage, constraints by mode, and the flow of both levels from synthesis to
@@ -137,12 +178,31 @@ equivalence pass).  The outlines at 62% partition utilization are in
 
 Open:
 
-- After a core reset with the APB bus idle, an access that starts one or
-  two `pclk` cycles after the configuration reload waits 14 or 13 cycles,
-  where the interface specification allowed 12 (found by a bench probe
-  after the release).  The RTL is frozen, so the specification now gives 14
-  for that case and the bench's `core_reset` run covers it (2c35181).
-  Letting such an access ride on the reload needs an RTL change.
+- Release 1.1 is not made.  A1 and B1 pass their whole runs (run 018), but
+  one `make signoff SIGNOFF_FLAGS=--release` of A0, B0, A1 and B1 from a
+  clean clone beside the working checkout, with `lock` compared, has not
+  run (about five hours with four top runs side by side).
+- The A1 and B1 whole runs read the patched bench from the build folder,
+  and the patch changed while they ran.  Their `bench`, `coverage` and
+  `gatesim` ran on the bench of 16a7acd; A1's `mutants` and both `power`
+  runs may have read a later form.  On the final bench (372f087) A1's
+  `bench`, `coverage` and `gatesim` and B1's `gatesim` pass, with A1's
+  `mutants` in `runs/018-eco-a1-b1.rst`.
+- In release 1.0 (A0 and B0) an access just after a reload that went alone
+  waits up to 14 `pclk` cycles, and with `rst_n` held low `CORE_STATE` reads
+  0 in the first cycle after an APB reset.  Both are errata in the interface
+  specification and fixed in A1 and B1.  A request already on its way when
+  `presetn` falls can still be served up to about 15 ns after it (in every
+  revision); the specification gives that window.
+- The wait bound of 12 holds with one cycle to spare (11 measured), and
+  rests on the core answering a request within one `pclk` cycle.
+- The A1 bench takes 36 to 43 s on a loaded machine, against the command's
+  advice of 40 s; release 1.0's bench took 30 s there.
+- `flow/feco.tcl` repeats the timing and report procedures of
+  `flow/eco.tcl`; they stay apart so that the inputs of release 1.0's B0
+  stages are unchanged.
+- The top has no spare cells, so a later logic fix needs the base layers
+  again; the integration notes say what a metal-only fix would need.
 - The top's layout moves by tens of ps with any small change of its inputs:
   four layouts in run 014, from the grid and the partition abstract alone,
   put the top's register mean at 494 to 572 ps and setup at SS between
@@ -219,10 +279,15 @@ and the run records after the release) in 44 minutes, each layout of the top
 again giving run 014's final slack.  `make b0` runs the B0 ECO round of
 each level on its routed A0 database, with the B0 views, GDS, equivalence and
 SLVT checks.  `make signoff` rebuilds every level to GDS and then runs two
-chains side by side: A0's whole sign-off runs (the partition, then the top),
-and B0's rounds followed by its whole runs in the same order, beside the
-project's own checks and flat timing of both revisions.  Each step's log and
+chains side by side: A0's whole sign-off runs (the partition, then the A0 and
+A1 tops), and B0's rounds followed by its whole runs in the same order (B0
+and B1 tops last), beside the project's own checks and flat timing of all
+four revisions.  Each step's log and
 its start and end times are kept in `build/signoff-steps/`.
+`make a1` and `make b1` run the functional ECO on the routed tops of A0 and B0,
+and `make signoff` builds them with the layouts and B0's rounds, runs each ECO
+top's whole sign-off beside its base top, and ends with the DRC windows that
+each ECO touches (`make eco-windows`).
 `make signoff SIGNOFF_FLAGS=--release` is the release run.
 
 The flow needs the sign-off command `signoff`, which judges every level, and
@@ -234,6 +299,7 @@ with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 | Folder | Contents |
 |---|---|
 | `rtl/`, `models/` | RTL, and our models of the two register-file macros |
+| `eco/` | the RTL and testbench patches of revisions A1 and B1 |
 | `tb/`, `tests/` | testbench, generated cases, model tests, reset check bench |
 | `model/` | reference model |
 | `constraints/` | SDC by level and mode |
