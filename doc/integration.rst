@@ -268,14 +268,14 @@ state through its own reset.  The interface specification gives both changes
 and the errata of release 1.0.  The partition, its layout, its views and its
 sign-off are A0's in A1 and B0's in B1, unchanged.
 
-The ECO adds 9 cells in free sites next to the APB block's state register,
-removes the 2 cells of the old logic that fed nothing else, and routes again
-only the nets whose pins changed.  No cell moves, and the clock tree, ports,
-pins and outline are the start's.  B1 is the same change on B0's routed
-top, rather than A1 taken through B0's timing rounds again.  It keeps B0's
-Vt swaps and views as they were signed off, the ECO's logic runs at the slow
-``pclk``, and the instances that B1 changes against A0 stay at B0's 0.2% and
-the 11 cells of the ECO.
+The ECO adds 11 cells in free sites next to the APB block's state register,
+removes the 4 cells of the old logic that fed nothing else, and routes again
+only the 35 nets whose pins changed.  No cell moves, and the clock tree,
+ports, pins and outline are the start's.  B1 is the same change on B0's
+routed top, rather than A1 taken through B0's timing rounds again.  It keeps
+B0's Vt swaps and views as they were signed off, and the ECO's logic runs at
+the slow ``pclk``, where no swap was needed.  B1 changes 109 of A0's 47,949
+top instances (0.23%): B0's 94 swaps and the ECO's 15.
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +302,8 @@ the 11 cells of the ECO.
      - B0, the same files
      - 800 ps
 
-The top's LEF of A1 and B1 is the same as that of A0 and B0 in outline, pins
-and blockages, so a chip floorplan holds for all four.  The hand-off of A1
+The top's LEF of A1 is the same file as A0's and that of B1 the same as
+B0's (run 018), so a chip floorplan holds for all four.  The hand-off of A1
 and B1 (``build/handoff/a1/hha_top/`` and ``build/handoff/b1/hha_top/``)
 holds the top alone.  An A1 chip takes its partition from
 ``build/handoff/a0/hha_partition/`` and a B1 chip from
@@ -355,7 +355,8 @@ What is delivered
 
 ``make handoff`` writes the views of each revision and level into
 ``build/handoff/a0/LEVEL/`` and ``build/handoff/b0/LEVEL/``, where LEVEL is
-``hha_partition`` or ``hha_top``.  Each file is copied by a rule on the file
+``hha_partition`` or ``hha_top``, and those of the A1 and B1 tops into
+``build/handoff/a1/hha_top/`` and ``build/handoff/b1/hha_top/``.  Each file is copied by a rule on the file
 that the flow writes, so a source that is missing is first made by the stage
 that owns it, and a copy older than its source is taken again.
 
@@ -392,7 +393,8 @@ driver on the clock port would be counted into every arc.
 Each folder holds a ``manifest.txt``: two comment lines with the revision and
 level, then one tab-separated line a file with the name, its sha256, the stage
 that made it (``final``, ``B0 round N``, ``abstract``, ``B0 views``,
-``hand-off views`` or ``constraints``) and the path it was copied from.  The
+``hand-off views``, ``functional ECO on A0`` or ``on B0``, or ``constraints``)
+and the path it was copied from.  The
 manifest is written only while every copy still equals its source, so a set
 taken while the flow was rewriting a level fails rather than mixing two runs.
 The receiving side can check a folder with::
@@ -404,7 +406,9 @@ The SDC files take their port budgets from the sign-off kit's
 that kit is installed.  Their times are in ps and their loads in fF.
 
 Before the views go out, ``make check-flat`` times ``hha_top`` with the
-partition's routed netlist and SPEF in all eight places, as the chip will.
+partition's routed netlist and SPEF in all eight places, as the chip will
+(``check-flat-b0``, ``check-flat-a1`` and ``check-flat-b1`` time the other
+revisions over their own partitions).
 It runs one session for each corner (slow, fast) and mode, and writes the
 slack, the 20 worst paths, the clock skew and latency and each level's
 utilization to ``build/flat/flat.json``, with a summary beside it.  Negative
