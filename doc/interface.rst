@@ -322,7 +322,7 @@ of 12 cycles holds for every access, the reload's cases included.
 Configuration reload.  After a core reset the APB side carries the
 programmed configuration to the core once, before any other request.  Let C0
 be the first ``pclk`` cycle in which a read of ``CORE_STATE`` would return 0
-after the reset.  Each case below was measured at both core periods:
+after the reset.  The cases below hold at both core periods:
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,7 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        reset, then completes normally.  ``CORE_STATE`` shows the core's
        reset state from the first access after the release, since the APB
        side follows it through its own reset (in release 1.0 it read 0 for
-       one cycle, see below).
+       one cycle, see the errata under Order of accesses).
      - The running query, the core configuration and the core registers are
        unchanged.  No command is issued to the core by the reset.  The APB
        logic takes the reset at the second ``pclk`` edge after ``presetn``
