@@ -204,13 +204,45 @@ build of run 015 (see below).  The B1 run's figures went into
 ``runs/signoff.csv`` as new rows for ``hha_top_b1``, and A1's for
 ``hha_top_a1``.
 
-Function checks on the final bench (372f087), each with its own ``--out``:
-A1 ``--only lock,design,bench,coverage,mutants`` and ``--only lock,gatesim``,
-and B1 ``--only lock,gatesim``::
+Function checks on the final bench (372f087), each with its own ``--out``
+after the whole runs: A1 ``--only lock,design,bench,coverage,mutants`` and
+``--only lock,gatesim``, and B1 ``--only lock,gatesim``.  B1's RTL and bench
+are A1's, so A1's bench, coverage and mutants stand for both::
 
-    PASS  bench        16 of 16 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  gatesim      24 of 24 items passed        (B1)
+    hha_top_a1:
+    PASS  bench        16 of 16 items passed, 310 s
+    PASS  coverage     3 of 3 items passed, 301 s
+    PASS  mutants      2 of 2 items passed, 1507 s
+    PASS  gatesim      24 of 24 items passed, 615 s
+    hha_top_b1:
+    PASS  gatesim      24 of 24 items passed, 546 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 017 (first RTL patch)
+     - Final RTL and bench
+   * - Lines, branches
+     - 99.5%, 96.4%
+     - 99.46%, 96.42%
+   * - Mutants, all
+     - 90% (27 of 30)
+     - 90% (27 of 30, 2 proved equivalent, 1 set aside)
+   * - Mutants, control
+     - 75% (15 of 20)
+     - 75% (15 of 20)
+   * - Bench, all runs
+     - 36.3 s (loaded machine)
+     - 33.1 s
+
+The survivors are run 016's; none is in the changed logic.  The two tests
+added after run 017 were each seen to fail once: with the value expected
+after a write that meets a core reset set wrong, the ``core_reset`` run fails
+(``QUERY_TAG reads 00000023 after a write that met a core reset``), and on
+release 1.0's RTL the ``both_reset`` run fails at the APB reset inside a
+held core reset (``register 01c reads 00000000, expected 00000001``) beside
+the ``core_reset`` run's waits of 14 and 13 cycles.
 
 What failed or went unchecked
 -----------------------------
@@ -228,8 +260,12 @@ What failed or went unchecked
   also re-ran the partition's synthesis, floorplan and placement; every
   rebuilt file of both levels and of B0 was then compared with run 015's
   and is the same.
-- The whole runs used the bench patch of 16a7acd.  The final bench
-  (372f087: an APB reset inside a held core reset, and a write that meets a
-  core reset must keep its value) passes ``design``, ``bench``,
-  ``coverage`` and ``gatesim`` on A1; its mutants were stopped to save
-  memory for the whole runs.
+- The whole runs read the bench from ``build/a1/tb``, which ``make
+  a1-sources`` rewrote from the patch while they ran (at 10:47 and 10:49).
+  Their ``bench``, ``coverage`` and ``gatesim`` had finished on the bench
+  of 16a7acd by then; A1's ``mutants`` (ended 11:19) and both ``power``
+  runs may have built from the later form.  The function checks above ran
+  again on the final bench alone.  A first such run was stopped before its
+  mutants to leave memory for the whole runs.
+- No seeded draw of mutants was tried to put one into the reload's logic;
+  release 1.0's RTL stands in for the mutant that matters.

@@ -87,9 +87,9 @@ top, 13 in the partition); the windows not drawn were not checked by it.
 |---|---|---|---|
 | Throughput | 8 tuples a cycle (9.6 G/s at 1.20 GHz) | 8.00 tuples a cycle | bench workload run, sign-off `bench`, run 014 |
 | Functional bench, both levels | every run passes | every run passes | sign-off `bench`, runs 013 and 014 |
-| Coverage | 90% of lines and branches | partition 100% and 97.4%, top 98.7% and 95.7% (release); top 99.5% and 96.2% with the bench of 2c35181 | sign-off `coverage`, runs 015 and 016 |
+| Coverage | 90% of lines and branches | partition 100% and 97.4%, top 98.7% and 95.7% (release); top 99.5% and 96.2% with the bench of 2c35181; A1 99.46% and 96.42% with the bench of 372f087 | sign-off `coverage`, runs 015, 016 and 018 |
 | Mutants (partition) | 85% of 30 caught, 70% of 20 in control | 86.7% (26 of 30), control 75% | sign-off `mutants`, runs 012 and 015 |
-| Mutants (top) | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 70% (14 of 20) in the release; control 75% (15 of 20) with the bench of 2c35181 | sign-off `mutants`, runs 015 and 016 |
+| Mutants (top) | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 70% (14 of 20) in the release; control 75% (15 of 20) with the bench of 2c35181; A1 90% and 75% with the bench of 372f087 | sign-off `mutants`, runs 015, 016 and 018 |
 | Partition size | about 37,000 cells | 36,612 cells synthesized (K = 68) | sign-off `size`, run 013 |
 | Top size | about 25,000 cells | 30,215 cells synthesized | sign-off `size`, run 014 |
 | Cells as placed, flat | about 320,000 | 356,076 placed, 422,669 final (40,647 hold buffers, 9.6%), 323,111 synthesized | `make cell-counts`, run 014 |
@@ -185,9 +185,9 @@ Open:
 - The A1 and B1 whole runs read the patched bench from the build folder,
   and the patch changed while they ran.  Their `bench`, `coverage` and
   `gatesim` ran on the bench of 16a7acd; A1's `mutants` and both `power`
-  runs may have read a later form.  On the final bench (372f087) A1's
-  `bench`, `coverage` and `gatesim` and B1's `gatesim` pass, with A1's
-  `mutants` in `runs/018-eco-a1-b1.rst`.
+  runs may have read a later form.  On the final bench (372f087) alone,
+  A1's `bench`, `coverage`, `mutants` and `gatesim` and B1's `gatesim`
+  pass (run 018), but no whole run has.
 - In release 1.0 (A0 and B0) an access just after a reload that went alone
   waits up to 14 `pclk` cycles, and with `rst_n` held low `CORE_STATE` reads
   0 in the first cycle after an APB reset.  Both are errata in the interface
@@ -196,8 +196,8 @@ Open:
   revision); the specification gives that window.
 - The wait bound of 12 holds with one cycle to spare (11 measured), and
   rests on the core answering a request within one `pclk` cycle.
-- The A1 bench takes 36 to 43 s on a loaded machine, against the command's
-  advice of 40 s; release 1.0's bench took 30 s there.
+- The A1 bench takes 33.1 s (run 018), and 36 to 43 s on a loaded
+  machine, against the command's advice of 40 s.
 - `flow/feco.tcl` repeats the timing and report procedures of
   `flow/eco.tcl`; they stay apart so that the inputs of release 1.0's B0
   stages are unchanged.
