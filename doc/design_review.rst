@@ -378,8 +378,8 @@ Its findings and a point from the testbench work follow.
        release 1.0.
      - moderate
      - The synchronizer takes no reset, so it follows the core's reset state
-       through an APB reset (RTL patch of A1 and B1, one of the four
-       registers that the ECO changes).
+       through an APB reset (RTL patch of A1 and B1; its two stages are two
+       of the four registers that the ECO changes).
      - Bench ``both_reset`` run (APB reset inside a held core reset, then
        ``CORE_STATE``, three configuration writes and the probe query that
        shows the reload); it fails on release 1.0's RTL with ``register 01c
