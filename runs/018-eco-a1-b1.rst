@@ -84,6 +84,11 @@ matched nets brought that to 2 windows, and no port net is touched.
      - 0%
      - 0.20%, as B0
 
+The 11 cells lie within 2 um of each other at about (329, 187) um, beside
+the four removed ones (326 to 330, 189 to 193 um) in the APB block, well
+away from the output stage, the row channel and the ends of scan chains 192
+and 193, so the open floorplan findings are as they were.
+
 B1 is the same change on B0's routed top.  A1 taken through B0's rounds
 again would have re-run the Vt swaps on a netlist that differs from A0's in
 11 cells of the slow ``pclk`` domain, where no swap goes, and would have
