@@ -243,18 +243,19 @@ include a1.mk
 include cells.mk
 
 # Sign-off: every level to GDS with A1's ECO, then two chains side by side, which share no
-# report folder. A0: the sign-off command whole on the partition, then on the A0 top and the
-# A1 top side by side, since a top's levels check reads the partition's report. B0: its
-# rounds and B1's ECO, then its whole runs in the same order with B1 beside B0, next to the
-# project's own checks (flat timing of every revision among them). Every run writes its
-# figures to the record. SIGNOFF_FLAGS=--release makes a release, which compares the figures
-# with the committed record and may not write it, since the command refuses both at once.
-# Four top runs go side by side, so each takes SIGNOFF_TOP_CORES. Last, the DRC windows that
-# each ECO touches are held against those that its run drew. Every step runs and any
-# failure fails the target; signoff-steps/ in the build folder holds each step's log, and
-# the steps' start and end times in steps.txt.
+# report folder. A0: the sign-off command whole on the partition, then on the A0 top and
+# the A1 top, one run at a time, since a top's levels check reads the partition's report.
+# B0: its rounds and B1's ECO, then its whole runs in the same order (partition, B0 top,
+# B1 top), next to the project's own checks (flat timing of every revision among them).
+# Every run writes its figures to the record. SIGNOFF_FLAGS=--release makes a release,
+# which compares the figures with the committed record and may not write it, since the
+# command refuses both at once. A top run holds about 12 GB (run 018), so two go side by
+# side at most, with SIGNOFF_TOP_CORES each. Last, the DRC windows that each ECO touches are
+# held against those that its run drew. Every step runs and any failure fails the target;
+# signoff-steps/ in the build folder holds each step's log, and the steps' start and end
+# times in steps.txt.
 SIGNOFF_FLAGS := --record
-SIGNOFF_TOP_CORES := 3
+SIGNOFF_TOP_CORES := 6
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
 # $(call signoff_step,name,command): one step, logged and timed; sets s=1 on failure
 signoff_step = echo "$$(date -u +%FT%TZ) start $(1)" >> $(SIGNOFF_STEPS)/steps.txt; \
@@ -262,18 +263,17 @@ signoff_step = echo "$$(date -u +%FT%TZ) start $(1)" >> $(SIGNOFF_STEPS)/steps.t
 	  echo "$$(date -u +%FT%TZ) end $(1): $$(tail -1 $(SIGNOFF_STEPS)/$(1).log)" >> $(SIGNOFF_STEPS)/steps.txt
 # $(call signoff_run,configuration,cores)
 signoff_run = $(call signoff_step,$(1),$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS))
-# $(call signoff_pair,first,second): two whole runs side by side
-signoff_pair = ( s=0; $(call signoff_run,$(2),$(SIGNOFF_TOP_CORES)); exit $$s ) & t=$$!; \
-	  $(call signoff_run,$(1),$(SIGNOFF_TOP_CORES)); wait $$t || s=1
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS); s=0; \
 	$(call signoff_step,layouts,$(MAKE) -j2 gds-partition abstract-partition gds-top a1); \
-	( s=0; $(call signoff_run,hha_partition,$(SIGNOFF_CORES)); $(call signoff_pair,hha_top,hha_top_a1); exit $$s ) & a0=$$!; \
+	( s=0; $(call signoff_run,hha_partition,$(SIGNOFF_CORES)); \
+	  $(call signoff_run,hha_top,$(SIGNOFF_TOP_CORES)); $(call signoff_run,hha_top_a1,$(SIGNOFF_TOP_CORES)); exit $$s ) & a0=$$!; \
 	( s=0; $(call signoff_step,b0,$(MAKE) b0 b1); \
 	  ( s=0; $(call signoff_step,checks,$(MAKE) -k check-own check-flat check-flat-b0 check-floorplan \
 	    check-a1 check-flat-a1 check-flat-b1 a1-equiv b1-equiv); exit $$s ) & c=$$!; \
-	  $(call signoff_run,hha_partition_b0,$(SIGNOFF_CORES)); $(call signoff_pair,hha_top_b0,hha_top_b1); \
+	  $(call signoff_run,hha_partition_b0,$(SIGNOFF_CORES)); \
+	  $(call signoff_run,hha_top_b0,$(SIGNOFF_TOP_CORES)); $(call signoff_run,hha_top_b1,$(SIGNOFF_TOP_CORES)); \
 	  wait $$c || s=1; exit $$s ) & b0=$$!; \
 	wait $$a0 || s=1; wait $$b0 || s=1; \
 	$(call signoff_step,eco-windows,$(MAKE) eco-windows); \

@@ -286,8 +286,10 @@ four revisions.  Each step's log and
 its start and end times are kept in `build/signoff-steps/`.
 `make a1` and `make b1` run the functional ECO on the routed tops of A0 and B0,
 and `make signoff` builds them with the layouts and B0's rounds, runs each ECO
-top's whole sign-off beside its base top, and ends with the DRC windows that
-each ECO touches (`make eco-windows`).
+top's whole sign-off after its base top's, and ends with the DRC windows that
+each ECO touches (`make eco-windows`).  A top run holds about 12 GB, so two
+go side by side at most, and the whole target is expected to take about five
+hours on this machine.
 `make signoff SIGNOFF_FLAGS=--release` is the release run.
 
 The flow needs the sign-off command `signoff`, which judges every level, and
