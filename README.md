@@ -275,8 +275,10 @@ whole sign-off runs, its layout of the top giving the same final slack as run
 014, on commit 935ffdc (the same scripts, documents after run 014) in 43
 minutes, and on commit 2c35181 (the release's scripts with the bench of run
 016) in 42 minutes, and on commit 6d1d5c5 (the reset check's change
-and the run records after the release) in 44 minutes, each layout of the top
-again giving run 014's final slack.  `make b0` runs the B0 ECO round of
+and the run records after the release) in 44 minutes, and on commit 8a1d59c
+(the A1 and B1 ECO, with A1's design and bench in the function step) in 47
+minutes beside other runs, each layout of the top again giving run 014's
+final slack (on 8a1d59c the top's DEF is the same file as run 014's).  `make b0` runs the B0 ECO round of
 each level on its routed A0 database, with the B0 views, GDS, equivalence and
 SLVT checks.  `make signoff` rebuilds every level to GDS and then runs two
 chains side by side: A0's whole sign-off runs (the partition, then the A0 and
