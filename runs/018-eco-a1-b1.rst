@@ -272,5 +272,10 @@ What failed or went unchecked
   runs may have built from the later form.  The function checks above ran
   again on the final bench alone.  A first such run was stopped before its
   mutants to leave memory for the whole runs.
+- A whole run of A1 on the final bench (``-j 8``, its own ``--out``) started
+  at 12:53 and was stopped unfinished at 14:35 to land.  Every check that
+  had ended passed (lock, size, structure, design, equiv, bench, rtl, coverage, frozen, gatesim, power, lvs, mutants, placement, crossings, grid, macros, drc, ir, parasitics, electrical, slack, corners); ``exceptions``, ``clocks``, ``constrained``,
+  ``sdc``, ``routing``, ``levels``, ``goals`` and ``record`` had not.  No
+  whole run on the final bench has ended, so that stays for release 1.1.
 - No seeded draw of mutants was tried to put one into the reload's logic;
   release 1.0's RTL stands in for the mutant that matters.

@@ -187,7 +187,8 @@ Open:
   `gatesim` ran on the bench of 16a7acd; A1's `mutants` and both `power`
   runs may have read a later form.  On the final bench (372f087) alone,
   A1's `bench`, `coverage`, `mutants` and `gatesim` and B1's `gatesim`
-  pass (run 018), but no whole run has.
+  pass (run 018), but no whole run has: one started on it was stopped
+  unfinished at the landing, with every check that had ended passing.
 - In release 1.0 (A0 and B0) an access just after a reload that went alone
   waits up to 14 `pclk` cycles, and with `rst_n` held low `CORE_STATE` reads
   0 in the first cycle after an APB reset.  Both are errata in the interface
