@@ -22,6 +22,14 @@ and chain adders, the centre column with the merge engine and result FIFO,
 the output stage's region in the east strip beside P3, and the 80 x 60 um
 keep-out at the south edge.
 
+![A1 top level routed, run 018](doc/images/hha_top_a1_routed.png)
+
+The A1 top after the functional ECO (run 018), drawn by
+`make build/a1/hha_top/hha_top.png` from its DEF: the same layout as above
+with the ECO's 11 cells in the APB block at about (329, 187) um, in the
+centre column above the row channel; at this scale it cannot be told from
+A0's.
+
 ## Targets and results
 
 **Revisions A1 and B1** (run 018, configurations and ECO scripts of commit
