@@ -27,7 +27,7 @@ keep-out at the south edge.
 The A1 top after the functional ECO (run 018), drawn by
 `make build/a1/hha_top/hha_top.png` from its DEF: the same layout as above
 with the ECO's 11 cells in the APB block at about (329, 187) um, in the
-centre column above the row channel; at this scale it cannot be told from
+east edge of the centre column, above the row channel; at this scale it cannot be told from
 A0's.
 
 ## Targets and results
