@@ -387,7 +387,7 @@ Its findings and a point from the testbench work follow.
      - fixed in A1 and B1
    * - A request whose toggle moves at the first ``pclk`` edge after
        ``presetn`` falls, or that is already on its way, is still served by
-       the core up to about 14 ns after the fall (an OPEN, or a reload),
+       the core after the fall (an OPEN, or a reload),
        where the Resets section said that only what the core had served
        before the APB reset stays.  Also in release 1.0.
      - moderate

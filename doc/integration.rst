@@ -50,8 +50,9 @@ any time, asynchronously, because each is released through a synchronizer
 inside the block.  Each must stay low for the minimum given in the interface
 specification, and each may be used alone.  A core reset alone leaves the APB
 registers programmed and reloads the core from them, and an APB reset alone
-leaves a running query alone.  The chip therefore need not sequence the two.
-In test mode both resets go straight from the pins to the flops, so the
+leaves a running query alone, though a query that ends in it or just after
+it does not set ``IRQ_STATUS.done`` (interface specification, Resets).  The
+chip therefore need not sequence the two.  In test mode both resets go straight from the pins to the flops, so the
 tester controls them directly.
 
 Power

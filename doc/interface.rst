@@ -122,8 +122,9 @@ Its effect depends on its tag and marker:
      - Counted in the sketch and the table; with ``tlast`` the channel has
        seen its last beat
    * - Tag matches, marker 1
-     - No update of any count; with ``tlast`` the channel has seen its last
-       beat, which lets a channel with no tuples end its part of the query
+     - Not counted in the sketch or the table; with ``tlast`` the channel
+       has seen its last beat, which lets a channel with no tuples end its
+       part of the query
 
 Software must give consecutive queries different tags, so that a beat left
 over from the previous query (held by a scan engine after a forced end, or
@@ -201,6 +202,7 @@ APB registers
 Addresses are byte addresses on ``paddr[11:0]``; bits [1:0] are ignored.  A
 write honours ``pstrb`` byte by byte.  An access to an address not listed, or a
 write to a read-only register, completes with ``pslverr`` and changes nothing.
+Bits not listed read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +257,8 @@ write to a read-only register, completes with ``pslverr`` and changes nothing.
      - ``STATUS``
      - R, core
      - 0
-     - [2:0] phase, [15:8] last beat seen, per channel
+     - [2:0] phase, [15:8] channel n has transferred its last beat with
+       the query's tag since the last OPEN (END sets none)
    * - 0x024
      - ``ERRORS``
      - RW1C, core
@@ -310,19 +313,24 @@ nothing.
 Order of accesses
 ~~~~~~~~~~~~~~~~~
 
-Every write to a configuration register or to ``CONTROL``, and every read of a
-core register, is carried to the core and completes only when the core has
-taken it.  ``pready`` is held low meanwhile, for at most 12 ``pclk`` cycles.
+While the core is out of reset, every write to a configuration register,
+every write of one command to ``CONTROL`` and every read of a core register is
+carried to the core and completes only when the core has taken it.  ``pready``
+is held low meanwhile: for 7 ``pclk`` cycles away from a configuration reload
+or a reset, and for at most 12 in every case, the reload's cases included.
 Accesses therefore take effect in the order in which they complete, and a
 command always sees every configuration write that completed before it.
-Accesses to registers that are held on the APB side alone complete with no
-wait state, but for the case of the configuration reload below.  The bound
-of 12 cycles holds for every access, the reload's cases included.
+Every other access completes with no wait state, but for the case of the
+configuration reload below.  Among them are those that the APB side refuses,
+which complete with ``pslverr``: an access to an address not listed, a write
+to a read-only register, a write to ``CONTROL`` with several command bits,
+and, while the core is in reset, a command, a read of a core register or a
+write to ``ERRORS``.
 
 Configuration reload.  After a core reset the APB side carries the
 programmed configuration to the core once, before any other request.  Let C0
-be the first ``pclk`` cycle in which a read of ``CORE_STATE`` would return 0
-after the reset.  The cases below hold at both core periods:
+be the first ``pclk`` cycle after the reset that, as the setup phase of a read
+of ``CORE_STATE``, would return 0.  The cases below hold at both core periods:
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +340,7 @@ after the reset.  The cases below hold at both core periods:
      - Outcome
    * - In C0, an access that the core must take
      - The configuration travels with it as one request, and the access
-       waits as any other (7 cycles)
+       waits as any other
    * - In C0, a local access
      - Served at once; the reload leaves when the logic is next idle
    * - None in C0
@@ -412,13 +420,17 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        that CLEAR, so a command given before ``STATUS`` shows IDLE can
        still complete with ``pslverr``.
      - The APB registers keep their values.  While the core is in reset,
-       ``CORE_STATE[0]`` reads 1, a configuration write is stored and
-       completes without error, a command, a core register read or a write
-       to ``ERRORS`` completes with ``pslverr``, and an access waiting for the core completes with
-       ``pslverr``.  A configuration write that completes so still leaves
-       its value in the register, as one stored during the reset does.
+       for every access that starts 2 or more ``pclk`` cycles after
+       ``rst_n`` falls, ``CORE_STATE[0]`` reads 1, a configuration write is
+       stored and completes without error, a command, a core register read
+       or a write to ``ERRORS`` completes with ``pslverr``, and an access
+       waiting for the core completes with ``pslverr``.  A configuration
+       write that completes so still leaves its value in the register, as
+       one stored during the reset does.
        Once the core is out of reset the programmed configuration is
-       carried to it again, once, as Order of accesses gives.
+       carried to it again, once, as Order of accesses gives.  A query that
+       became done less than 4 ``pclk`` cycles before ``rst_n`` falls may
+       not set ``IRQ_STATUS.done``.
    * - ``presetn`` alone
      - Every APB register returns to its reset value, ``irq`` falls, and an
        access in progress is abandoned.  An access in the first cycles after
@@ -426,14 +438,19 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        reset, then completes normally.  ``CORE_STATE`` shows the core's
        reset state from the first access after the release, since the APB
        side follows it through its own reset (in release 1.0 it read 0 for
-       one cycle, see the errata under Order of accesses).
+       one cycle, see the errata under Order of accesses).  A query that
+       becomes done while ``presetn`` is low, or before the third ``pclk``
+       edge after it rises, does not set ``IRQ_STATUS.done``, so after an
+       APB reset software reads ``STATUS`` to learn whether the query has
+       ended.
      - The running query, the core configuration and the core registers are
        unchanged.  No command is issued to the core by the reset.  The APB
        logic takes the reset at the second ``pclk`` edge after ``presetn``
        falls and the core sees it a few core cycles later, so a request
        that was on its way when ``presetn`` fell, or that left at the first
-       edge after, can still be served up to about 15 ns after the fall, and
-       then stays in effect.  Any other is dropped.
+       edge after, can still be served up to the first ``pclk`` edge after
+       the fall plus 8 core cycles (under 17 ns), and then stays in effect.
+       Any other is dropped.
    * - Both
      - As each alone
      - As ``rst_n`` alone
@@ -448,6 +465,8 @@ Partition interface
 sampled on the rising edge of ``clk`` and every output, ``tuple_tready``
 included, comes from a register.  ``rst_n`` is synchronous, active low, and
 already synchronized at the top.  ``K`` is the table size (``TABLE_ENTRIES``).
+In the status rows, a beat is transferred at edge n and ``ctrl_clear`` is
+captured at edge m.
 
 .. list-table::
    :header-rows: 1
@@ -489,20 +508,23 @@ already synchronized at the top.  ``K`` is the table size (``TABLE_ENTRIES``).
      - Admission threshold
    * - ``status_last``
      - out
-     - The last beat has been seen
+     - The last beat has been seen: high from edge n of the last beat until
+       the clear
    * - ``status_idle``
      - out
-     - No tuple in the pipeline and no clear in progress
+     - No tuple in the pipeline and no clear in progress: low from edge n to
+       edge n+10 for a tuple, and to edge n+2 for a beat that carries none
+       (wrong tag or end marker); low from edge m+1 to edge m+130 for a clear
    * - ``status_clearing``
      - out
-     - A clear is in progress
+     - A clear is in progress: high from edge m+1 to edge m+129
    * - ``status_saturated``
      - out
      - One-cycle pulse when an increment of a sketch counter or an entry
        count is lost because the value is already 2^32-1
    * - ``status_tag_error``
      - out
-     - One-cycle pulse for each beat discarded for its tag
+     - High from edge n+1 to edge n+2 for each beat discarded for its tag
    * - ``walk_valid``, ``walk_index[6:0]``
      - in
      - Walk read of entry ``walk_index``

@@ -505,15 +505,17 @@ reset flipped.  While the peer is in reset, and during its own reset and the
 first cycles after, a receiver realigns its copy of every toggle to the
 synchronized value without acting on it.
 
-Every transfer completes within a few ``pclk`` cycles.  The request is seen in
-the core within 3 core cycles and acted on 3 cycles later, well within one
-``pclk`` cycle, and the acknowledge takes two ``pclk`` cycles through the
-synchronizer and three of hold, so an access takes about 5 ``pclk`` cycles.
+Every transfer completes within a few ``pclk`` cycles.  An access that the
+core takes holds ``pready`` low for 7 ``pclk`` cycles: one to launch the
+request, one for the core's answer (the request is seen in the core within 3
+core cycles and acted on 3 cycles later, well within one ``pclk`` cycle), two
+through the acknowledge's synchronizer and three of hold, after which the
+response register drives ``pready`` high.
 After a core reset the APB side sends the programmed configuration once, as one
 request.  An access that is already waiting carries it, but one that arrives
 just after the reload has left alone waits for the reload and then for its own
 request.  In release 1.0 (A0 and B0) the reload waited the three cycles of hold
-like an access, about 7 cycles, and the testbench measured 14 cycles for an
+like an access, and the testbench measured 14 cycles for an
 access that starts one cycle after ``CORE_STATE[0]`` reads 0.  The reload
 answers nobody, so release 1.1 (A1 and B1) ends it at the first match of the
 acknowledge.  The hold guards against a false match when a core reset flips the
