@@ -420,8 +420,8 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        that CLEAR, so a command given before ``STATUS`` shows IDLE can
        still complete with ``pslverr``.
      - The APB registers keep their values.  While the core is in reset,
-       for every access that starts 2 or more ``pclk`` cycles after
-       ``rst_n`` falls, ``CORE_STATE[0]`` reads 1, a configuration write is
+       for every access whose setup phase begins 2 or more ``pclk`` cycles
+       after ``rst_n`` falls, ``CORE_STATE[0]`` reads 1, a configuration write is
        stored and completes without error, a command, a core register read
        or a write to ``ERRORS`` completes with ``pslverr``, and an access
        waiting for the core completes with ``pslverr``.  A configuration
@@ -429,7 +429,7 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        one stored during the reset does.
        Once the core is out of reset the programmed configuration is
        carried to it again, once, as Order of accesses gives.  A query that
-       became done less than 4 ``pclk`` cycles before ``rst_n`` falls may
+       became done less than 5 ``pclk`` cycles before ``rst_n`` falls may
        not set ``IRQ_STATUS.done``.
    * - ``presetn`` alone
      - Every APB register returns to its reset value, ``irq`` falls, and an
@@ -440,9 +440,9 @@ in their own domain.  Each must be held low for at least 8 ``pclk`` cycles
        side follows it through its own reset (in release 1.0 it read 0 for
        one cycle, see the errata under Order of accesses).  A query that
        becomes done while ``presetn`` is low, or before the third ``pclk``
-       edge after it rises, does not set ``IRQ_STATUS.done``, so after an
-       APB reset software reads ``STATUS`` to learn whether the query has
-       ended.
+       edge after it rises, does not set ``IRQ_STATUS.done``, and one that
+       becomes done before the fourth edge may not, so after an APB reset
+       software reads ``STATUS`` to learn whether the query has ended.
      - The running query, the core configuration and the core registers are
        unchanged.  No command is issued to the core by the reset.  The APB
        logic takes the reset at the second ``pclk`` edge after ``presetn``
@@ -508,8 +508,8 @@ captured at edge m.
      - Admission threshold
    * - ``status_last``
      - out
-     - The last beat has been seen: high from edge n of the last beat until
-       the clear
+     - The last beat has been seen: high from edge n of the last beat to
+       edge m+1 of the next clear
    * - ``status_idle``
      - out
      - No tuple in the pipeline and no clear in progress: low from edge n to
