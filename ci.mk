@@ -11,35 +11,30 @@ CI_STEPS := ci-model ci-function ci-layout ci-equiv ci-early ci-own
 
 .PHONY: ci $(CI_STEPS) $(foreach level,$(LEVELS),ci-function-$(level))
 
-# Every step runs even after one fails, and the last line counts them and gives each
-# step's time. The function checks and the layout need nothing of each other, so they
-# run side by side.
-CI_PARALLEL := ci-function ci-layout
-CI_AFTER := ci-equiv ci-early ci-own
+# Three lanes side by side: the A0 top's function checks, the partition's and then A1's,
+# and the model's tests followed by the layout and the checks that read it. The function
+# runs take four cores each and the layout eight, and the layout's tools leave cores idle
+# for much of their time. Every step runs even after one fails, and the last lines give
+# each step's result and time and count them. A step that leaves no result line counts
+# as failed.
+CI_TOP_LANE := ci-function-hha_top
+CI_FUNCTION_LANE := ci-function-hha_partition ci-function-hha_top_a1
+CI_LAYOUT_LANE := ci-model ci-layout ci-equiv ci-early ci-own
+CI_STEP_COUNT := $(words $(CI_TOP_LANE) $(CI_FUNCTION_LANE) $(CI_LAYOUT_LANE))
 ci:
-	@passed=0; failed=0; times=""; start=$$(date +%s); \
-	t0=$$(date +%s); \
-	if $(MAKE) --no-print-directory ci-model; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "ci: ci-model FAILED"; fi; \
-	times="$$times ci-model $$(( $$(date +%s) - t0 )) s,"; \
-	mkdir -p $(CI_OUT); pids=(); t0=$$(date +%s); \
-	for step in $(CI_PARALLEL); do \
-	  $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1 & pids+=($$!); \
-	done; \
-	index=0; for step in $(CI_PARALLEL); do \
-	  if wait $${pids[$$index]}; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
-	  tail -40 $(CI_OUT)/$$step.log; index=$$((index + 1)); \
-	  times="$$times $$step $$(( $$(date +%s) - t0 )) s,"; \
-	done; \
-	for step in $(CI_AFTER); do \
-	  t0=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
-	  times="$$times $$step $$(( $$(date +%s) - t0 )) s,"; \
-	done; \
-	echo "ci: step times:$${times%,}; $$(( $$(date +%s) - start )) s in all"; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/steps.txt; start=$$(date +%s); \
+	lane() { \
+	  for step in "$$@"; do \
+	    t0=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	    echo "ci: $$step $$result in $$(( $$(date +%s) - t0 )) s" >> $(CI_OUT)/steps.txt; \
+	  done; \
+	}; \
+	lane $(CI_TOP_LANE) & lane $(CI_FUNCTION_LANE) & lane $(CI_LAYOUT_LANE) & wait; \
+	for step in $(CI_LAYOUT_LANE) $(CI_FUNCTION_LANE) $(CI_TOP_LANE); do echo "== $$step"; tail -40 $(CI_OUT)/$$step.log; done; \
+	cat $(CI_OUT)/steps.txt; \
+	passed=$$(grep -c ' passed in ' $(CI_OUT)/steps.txt); failed=$$(( $(CI_STEP_COUNT) - passed )); \
+	echo "ci: $$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s in all"; \
 	test $$failed -eq 0
 
 # reference model, and the self-tests of the project's scripts
