@@ -68,3 +68,4 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 018,16a7acd,flat,own checks,833.333,1.3,0.0,6.0,0,,422756,,make check-flat-a1 (B1 at 0.8 ns +11.7 / +6.0 ps with check-flat-b1); scan shift and four-state reset pass on both ECO netlists; make eco-windows 2 of 2 windows drawn for each
 018,372f087,hha_top_a1,signoff (lock design bench coverage mutants; gatesim),833.333,,,,,,,,final A1 bench: bench 33.1 s; lines 99.46% branches 96.42%; mutants 90% control 75%; gatesim passes on A1 and on B1
 019,5fd4110,hha_top_a1,probes (RTL simulation),833.333,,,,,,,,interface figures near resets and of the partition status outputs measured on A1 RTL at 0.833 and 0.8 ns; done lost up to 4.16 pclk before rst_n falls and before the 4th pclk edge after presetn rises (see run record); probe benches not committed
+020,c630eb4,hha_top_a1,CI (lock design bench coverage mutants),833.333,,,,,,,,.ci/run from a clean clone with an empty HOME: 8 of 8 steps in 28 min in three lanes (3be3497 sequentially: 6 of 6 in 51 min); A1 lines 99.46% branches 96.42% mutants 90% control 75%

@@ -95,9 +95,9 @@ top, 13 in the partition); the windows not drawn were not checked by it.
 |---|---|---|---|
 | Throughput | 8 tuples a cycle (9.6 G/s at 1.20 GHz) | 8.00 tuples a cycle | bench workload run, sign-off `bench`, run 014 |
 | Functional bench, both levels | every run passes | every run passes | sign-off `bench`, runs 013 and 014 |
-| Coverage | 90% of lines and branches | partition 100% and 97.4%, top 98.7% and 95.7% (release); top 99.5% and 96.2% with the bench of 2c35181; A1 99.46% and 96.42% with the bench of 372f087 | sign-off `coverage`, runs 015, 016 and 018 |
+| Coverage | 90% of lines and branches | partition 100% and 97.4%, top 98.7% and 95.7% (release); top 99.5% and 96.2% with the bench of 2c35181; A1 99.46% and 96.42% with the bench of 372f087 | sign-off `coverage`, runs 015, 016 and 018; A1's again in every CI run (run 020) |
 | Mutants (partition) | 85% of 30 caught, 70% of 20 in control | 86.7% (26 of 30), control 75% | sign-off `mutants`, runs 012 and 015 |
-| Mutants (top) | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 70% (14 of 20) in the release; control 75% (15 of 20) with the bench of 2c35181; A1 90% and 75% with the bench of 372f087 | sign-off `mutants`, runs 015, 016 and 018 |
+| Mutants (top) | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 70% (14 of 20) in the release; control 75% (15 of 20) with the bench of 2c35181; A1 90% and 75% with the bench of 372f087 | sign-off `mutants`, runs 015, 016 and 018; A1's again in every CI run (run 020) |
 | Partition size | about 37,000 cells | 36,612 cells synthesized (K = 68) | sign-off `size`, run 013 |
 | Top size | about 25,000 cells | 30,215 cells synthesized | sign-off `size`, run 014 |
 | Cells as placed, flat | about 320,000 | 356,076 placed, 422,669 final (40,647 hold buffers, 9.6%), 323,111 synthesized | `make cell-counts`, run 014 |
@@ -174,8 +174,9 @@ within the release's `make signoff` (run 015).
 revisions of both levels with their manifests (run 014, and the same files
 again from the release build).  CI takes both
 levels through detailed routing, runs the function checks with coverage and
-mutants, equivalence of the last netlist of each level, the early sign-off,
-the project's own checks and the self-tests of its scripts.
+mutants on the partition, the A0 top and revision A1, equivalence of the
+last netlist of each level, the early sign-off, the project's own checks
+and the self-tests of its scripts.
 
 RTL freeze was declared at commit 54178cb.  One RTL change followed, with its
 reason from the top's placement report (commit 7016058): the register that
@@ -242,7 +243,8 @@ Open:
   016) the victim survivors (an occupancy bit of partition 1's scan, a bit
   of partition 6's exclusion decode, an `upto` term of partition 2's scan,
   and in control a leave and an occupancy term) need counts of 2^16 to
-  2^30, and a tuple counter's saturation needs 2^32 transfers.  Two control
+  2^30, and a tuple counter's saturation needs 2^32 transfers.  A1's draw
+  has the same survivors (run 020).  Two control
   survivors change nothing that the specification defines: `prdata` while
   `psel` is low, and the request register loaded a `pclk` later while the
   address must stay stable.  The command now sets aside the result port's
@@ -268,26 +270,19 @@ from run 009, whose layout runs 011 to 014 keep.
 
 `make` builds both levels from the committed files into `build/`, with the
 hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) in
-`build/handoff/`.  `make ci` is the test command: it runs the reference
-model's tests, the function checks of the sign-off command at each level with
-coverage and mutants, the flow of both levels through detailed routing with
-its final checks, equivalence of each level's last netlist with the RTL, the
-early sign-off on each placed design and the project's own scan, reset and
-SLVT checks, and ends with a pass and fail count.  `.ci/run` installs what
-these use and runs `make ci`.  On commit 6f6cf60, `.ci/run` from a clean clone
-with an empty HOME passed all six steps in 54 minutes, and its layout of both
-levels gave the same final slack as run 008.  On commit 7e760ed (run 012's
-scripts), `.ci/run` from a clean clone with an empty HOME passed all six steps
-in 52 minutes, on commit 72a8579 (run 013's scripts) in 57 minutes beside other runs,
-on commit 594b464 (run 014's scripts) in 50 minutes beside the top's two
-whole sign-off runs, its layout of the top giving the same final slack as run
-014, on commit 935ffdc (the same scripts, documents after run 014) in 43
-minutes, and on commit 2c35181 (the release's scripts with the bench of run
-016) in 42 minutes, and on commit 6d1d5c5 (the reset check's change
-and the run records after the release) in 44 minutes, and on commit 8a1d59c
-(the A1 and B1 ECO, with A1's design and bench in the function step) in 47
-minutes beside other runs, each layout of the top again giving run 014's
-final slack (on 8a1d59c the top's DEF is the same file as run 014's).  `make b0` runs the B0 ECO round of
+`build/handoff/`.  `make ci` is the test command.  It runs three lanes side by side: the
+function checks of the sign-off command with coverage and mutants on the A0
+top, the same on the partition and then on revision A1's patched top, and
+the reference model's tests followed by the flow of both levels through
+detailed routing with its final checks, equivalence of each level's last
+netlist with the RTL, the early sign-off on each placed design and the
+project's own scan, reset and SLVT checks.  It ends with each step's result
+and time and a pass and fail count.  `.ci/run` installs what these use and
+runs `make ci`.  On commit c630eb4, `.ci/run` from a clean clone with an
+empty HOME passed all eight steps in 28 minutes, the partition's and A1's
+function checks being the longest lane, and its layout of the top gave run
+014's final slack (run 020, which also lists the earlier CI runs).
+`make b0` runs the B0 ECO round of
 each level on its routed A0 database, with the B0 views, GDS, equivalence and
 SLVT checks.  `make signoff` rebuilds every level to GDS and then runs two
 chains side by side: A0's whole sign-off runs (the partition, then the A0 and
