@@ -316,8 +316,8 @@ Order of accesses
 While the core is out of reset, every write to a configuration register,
 every write of one command to ``CONTROL`` and every read of a core register is
 carried to the core and completes only when the core has taken it.  ``pready``
-is held low meanwhile: for 7 ``pclk`` cycles away from a configuration reload
-or a reset, and for at most 12 in every case, the reload's cases included.
+is held low meanwhile, for 7 ``pclk`` cycles away from a configuration reload
+or a reset and for at most 12 in every case, the reload's cases included.
 Accesses therefore take effect in the order in which they complete, and a
 command always sees every configuration write that completed before it.
 Every other access completes with no wait state, but for the case of the
@@ -508,16 +508,17 @@ captured at edge m.
      - Admission threshold
    * - ``status_last``
      - out
-     - The last beat has been seen: high from edge n of the last beat to
+     - The last beat has been seen.  High from edge n of the last beat to
        edge m+1 of the next clear
    * - ``status_idle``
      - out
-     - No tuple in the pipeline and no clear in progress: low from edge n to
-       edge n+10 for a tuple, and to edge n+2 for a beat that carries none
-       (wrong tag or end marker); low from edge m+1 to edge m+130 for a clear
+     - No tuple in the pipeline and no clear in progress.  Low from edge n
+       to edge n+10 for a tuple and to edge n+2 for a beat that carries none
+       (wrong tag or end marker), and from edge m+1 to edge m+130 for a
+       clear
    * - ``status_clearing``
      - out
-     - A clear is in progress: high from edge m+1 to edge m+129
+     - A clear is in progress.  High from edge m+1 to edge m+129
    * - ``status_saturated``
      - out
      - One-cycle pulse when an increment of a sketch counter or an entry
