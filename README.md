@@ -250,6 +250,11 @@ Open:
   address must stay stable.  The command now sets aside the result port's
   reset of `sent` (it shows only in scan mode).  The top's bench takes
   27 s (run 015), within the command's 40 s.
+- The interface specification's figures for a done event near either
+  reset, for `CORE_STATE` after a core reset and for the partition's status
+  edges were measured on A1's RTL by probe benches that are not committed
+  (run 019), so no bench run holds the design to them.  A query with no
+  records near an APB reset was not probed.
 - The reset guard of the RTL checks is written out in six modules; one
   shared check-enable module would serve.
 - The four-state reset check watched `scan_out`, which after stitching
