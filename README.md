@@ -201,13 +201,15 @@ Open:
 - In release 1.0 (A0 and B0) an access just after a reload that went alone
   waits up to 14 `pclk` cycles, and with `rst_n` held low `CORE_STATE` reads
   0 in the first cycle after an APB reset.  Both are errata in the interface
-  specification and fixed in A1 and B1.  A request already on its way when
-  `presetn` falls can still be served up to about 15 ns after it (in every
-  revision); the specification gives that window.
+  specification and fixed in A1 and B1.  In every revision a request
+  already on its way when `presetn` falls can still be served up to 17 ns
+  after it, and a query that ends just before a core reset or in and just
+  after an APB reset may not set `IRQ_STATUS.done`; the interface
+  specification gives each window (Resets).
 - The wait bound of 12 holds with one cycle to spare (11 measured), and
   rests on the core answering a request within one `pclk` cycle.
-- The A1 bench takes 33.1 s (run 018), and 36 to 43 s on a loaded
-  machine, against the command's advice of 40 s.
+- The A1 bench takes 24.8 s in CI (run 020), 33.1 s in run 018 and 36 to
+  43 s on a loaded machine, against the command's advice of 40 s.
 - `flow/feco.tcl` repeats the timing and report procedures of
   `flow/eco.tcl`; they stay apart so that the inputs of release 1.0's B0
   stages are unchanged.
