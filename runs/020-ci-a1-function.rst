@@ -19,7 +19,9 @@ the partition's followed by A1's, and the model's tests followed by the
 layout and its checks.  At four cores for each function run and eight for
 the layout, the lanes fit the machine's 15.  All eight steps passed in 28
 minutes, the partition's and A1's lane being the longest (1663 s of
-``make ci``, with the packages' install 28 minutes from start to end).
+``make ci``, with the packages' install 28 minutes from start to end).  On
+e87f14d, whose changes since are documents and run records, the same run
+passed all eight steps in 1591 s of ``make ci`` (27 minutes in all).
 
 .. list-table::
    :header-rows: 1
