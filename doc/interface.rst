@@ -313,19 +313,19 @@ nothing.
 Order of accesses
 ~~~~~~~~~~~~~~~~~
 
-While the core is out of reset, every write to a configuration register,
-every write of one command to ``CONTROL`` and every read of a core register is
-carried to the core and completes only when the core has taken it.  ``pready``
-is held low meanwhile, for 7 ``pclk`` cycles away from a configuration reload
-or a reset and for at most 12 in every case, the reload's cases included.
-Accesses therefore take effect in the order in which they complete, and a
-command always sees every configuration write that completed before it.
-Every other access completes with no wait state, but for the case of the
-configuration reload below.  Among them are those that the APB side refuses,
-which complete with ``pslverr``: an access to an address not listed, a write
-to a read-only register, a write to ``CONTROL`` with several command bits,
-and, while the core is in reset, a command, a read of a core register or a
-write to ``ERRORS``.
+While the core is out of reset, every write to a configuration register or to
+``ERRORS``, every write of one command to ``CONTROL`` and every read of a core
+register is carried to the core and completes only when the core has taken it.
+``pready`` is held low meanwhile, for 7 ``pclk`` cycles away from a
+configuration reload or a reset and for at most 12 in every case, the reload's
+cases included.  Accesses therefore take effect in the order in which they
+complete, and a command always sees every configuration write that completed
+before it.  Away from a reset, every other access completes with no wait
+state, but for the case of the configuration reload below.  Among them are
+those that the APB side refuses, which complete with ``pslverr``: an access to
+an address not listed, a write to a read-only register, a write to ``CONTROL``
+with several command bits, and, while the core is in reset, a command, a read
+of a core register or a write to ``ERRORS``.
 
 Configuration reload.  After a core reset the APB side carries the
 programmed configuration to the core once, before any other request.  Let C0
