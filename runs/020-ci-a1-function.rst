@@ -21,7 +21,11 @@ the layout, the lanes fit the machine's 15.  All eight steps passed in 28
 minutes, the partition's and A1's lane being the longest (1663 s of
 ``make ci``, with the packages' install 28 minutes from start to end).  On
 e87f14d, whose changes since are documents and run records, the same run
-passed all eight steps in 1591 s of ``make ci`` (27 minutes in all).
+passed all eight steps in 1591 s of ``make ci`` (27 minutes in all).  On
+539a94a, which changes two sentences of the interface specification, it
+passed all eight in 1603 s of ``make ci`` (27 minutes in all), with run
+014's final slack at the top (setup +7.5 ps slow, hold +6.0 ps fast, +3.1 ps
+in shift mode).
 
 .. list-table::
    :header-rows: 1

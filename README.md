@@ -190,7 +190,7 @@ Open:
 - Release 1.1 is not made.  A1 and B1 pass their whole runs (run 018), but
   one `make signoff SIGNOFF_FLAGS=--release` of A0, B0, A1 and B1 from a
   clean clone beside the working checkout, with `lock` compared, has not
-  run (about five hours with four top runs side by side).
+  run (about five hours, with two top runs side by side at most).
 - The A1 and B1 whole runs read the patched bench from the build folder,
   and the patch changed while they ran.  Their `bench`, `coverage` and
   `gatesim` ran on the bench of 16a7acd; A1's `mutants` and both `power`
@@ -286,8 +286,8 @@ netlist with the RTL, the early sign-off on each placed design and the
 project's own scan, reset and SLVT checks.  It ends with each step's result
 and time and a pass and fail count.  `.ci/run` installs what these use and
 runs `make ci`.  On commit c630eb4, `.ci/run` from a clean clone with an
-empty HOME passed all eight steps in 28 minutes, and on e87f14d (documents
-since) in 27, the partition's and A1's function checks being the longest
+empty HOME passed all eight steps in 28 minutes, and on e87f14d and again on
+539a94a (documents since) in 27, the partition's and A1's function checks being the longest
 lane, each layout of the top giving run 014's final slack (run 020, which
 also lists the earlier CI runs).
 `make b0` runs the B0 ECO round of
