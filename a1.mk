@@ -174,7 +174,9 @@ eco-windows:
 .PHONY: a1 b1 a1-differs a1-patch
 a1-differs: $(A1)/differs/registers.txt
 a1-patch: $(A1)/patch.json $(BUILD)/b1/patch.json
-a1: $(A1_TOP)/hha_top.gds
-b1: $(B1_TOP)/hha_top.gds
+# Each revision with every file of the build folder that its sign-off configuration
+# names and make writes: the ECO's layout and the patched sources, the bench among them
+a1: $(A1_TOP)/hha_top.gds $(A1_RTL) $(A1_BENCH)
+b1: $(B1_TOP)/hha_top.gds $(A1_RTL) $(A1_BENCH)
 
 endif

@@ -298,7 +298,8 @@ A1 tops), and B0's rounds followed by its whole runs in the same order (B0
 and B1 tops last), beside the project's own checks and flat timing of all
 four revisions.  Each step's log and
 its start and end times are kept in `build/signoff-steps/`.
-`make a1` and `make b1` run the functional ECO on the routed tops of A0 and B0,
+`make a1` and `make b1` run the functional ECO on the routed tops of A0 and B0
+and write the patched RTL and bench that their sign-off reads,
 and `make signoff` builds them with the layouts and B0's rounds, runs each ECO
 top's whole sign-off after its base top's, and ends with the DRC windows that
 each ECO touches (`make eco-windows`).  A top run holds about 12 GB, so two
