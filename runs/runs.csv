@@ -69,3 +69,10 @@ run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_u
 018,372f087,hha_top_a1,signoff (lock design bench coverage mutants; gatesim),833.333,,,,,,,,final A1 bench: bench 33.1 s; lines 99.46% branches 96.42%; mutants 90% control 75%; gatesim passes on A1 and on B1
 019,5fd4110,hha_top_a1,probes (RTL simulation),833.333,,,,,,,,interface figures near resets and of the partition status outputs measured on A1 RTL at 0.833 and 0.8 ns; done lost up to 4.16 pclk before rst_n falls and before the 4th pclk edge after presetn rises (see run record); probe benches not committed
 020,c630eb4,hha_top_a1,CI (lock design bench coverage mutants),833.333,,,,,,,,.ci/run from a clean clone with an empty HOME: 8 of 8 steps in 28 min in three lanes (3be3497 sequentially: 6 of 6 in 51 min); A1 lines 99.46% branches 96.42% mutants 90% control 75%
+021,95c6b17,hha_partition,signoff,833.333,19.7,0.0,9.4,0,0,36612,13479,SIGNOFF PASS 28 checks; make signoff (--record) from a clean clone beside the working checkout; lock compared
+021,95c6b17,hha_partition_b0,signoff,800,20.3,0.0,9.4,0,0,36612,13479,SIGNOFF PASS 29 checks; same make signoff
+021,95c6b17,hha_top,signoff,833.333,20.6,0.0,3.3,0,0,30215,182834,SIGNOFF PASS 29 checks; 411.95 mW; layouts hash as run 014's
+021,95c6b17,hha_top_b0,signoff,800,20.1,0.0,3.1,0,0,30215,182834,SIGNOFF PASS 30 checks; 417.77 mW
+021,95c6b17,hha_top_a1,signoff,833.333,20.6,0.0,3.3,0,0,31203,182834,SIGNOFF PASS 30 checks; patched bench written by make a1; IR drop 1.27% and 1.09%; mutants 90% control 75%
+021,95c6b17,hha_top_b1,signoff,800,20.1,0.0,3.1,0,0,31203,182834,SIGNOFF PASS 30 checks; IR drop 1.29% and 1.11%; 10 G tuples/s; whole make signoff 4 h 20 min
+021,95c6b17,flat,own checks,833.333,1.3,0.0,5.6,0,,,,make check-flat (B0 +11.7 / +5.5 ps; A1 +1.3 / +6.0 ps; B1 +11.7 / +6.0 ps) within make signoff; check-own check-a1 check-floorplan and the A1 and B1 proofs pass

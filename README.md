@@ -52,9 +52,14 @@ both runs drew both.  The patched bench fails on release 1.0's RTL (waits of
 14 and 13 cycles, and `CORE_STATE` read as 0 after an APB reset inside a
 core reset).  The bench in `eco/a1/` changed while the whole runs ran (its
 final form is 372f087), so its function checks were run again on it: see
-`runs/018-eco-a1-b1.rst`.  **Release 1.1 is not made yet**: one
-`make signoff SIGNOFF_FLAGS=--release` of all four revisions from a clean
-clone beside the working checkout has not run.
+`runs/018-eco-a1-b1.rst`.  One `make signoff` (with `--record`) from a
+clean clone of 95c6b17 beside the working checkout then rebuilt every level
+and revision and gave SIGNOFF PASS on all six configurations, the A1 and B1
+whole runs on the final bench among them, with `lock` compared and the same
+figures as runs 013, 014 and 018, in 4 h 20 min (run 021,
+`runs/021-signoff-clean-checkout.rst`).  **Release 1.1 is not made yet**:
+one `make signoff SIGNOFF_FLAGS=--release` of all four revisions from a
+clean clone beside the working checkout has not run.
 
 **Release 1.0** is built from commit 5b5d482 (run 015).  From a clean clone
 with an empty build folder, one `make signoff SIGNOFF_FLAGS=--release`
@@ -115,7 +120,7 @@ top, 13 in the partition); the windows not drawn were not checked by it.
 | Flat timing, B0 at 0.8 ns | no negative slack | +11.7 ps setup SS, +5.5 ps hold FF | `make check-flat-b0`, run 014 |
 | APB wait, every access | at most 12 `pclk` cycles | A1 and B1: at most 11 (7 to 11 after a core reset, 0 to 4 for a local access), at 0.833 and 0.8 ns; A0 and B0 up to 14 (erratum of release 1.0) | bench `core_reset` run, runs 017 and 018 |
 | Functional ECO (A1, B1) | the change alone, scripted and proved | 11 cells added, 4 removed, 0 resized or moved, 35 nets routed again on each top; B1 109 of A0's 47,949 instances changed (0.23%) with B0's swaps; each netlist equal to the patched RTL | `make a1`, `make b1`, run 018 |
-| A1 and B1 sign-off | SIGNOFF PASS | A1: SIGNOFF PASS, 30 checks (+20.6 ps setup SS, +3.3 ps hold FF, 411.95 mW, frozen placement but for the removed cells); B1: SIGNOFF PASS, 30 checks (0.8 ns, +20.1 / +3.1 ps, 417.8 mW, 10 G tuples/s), records written | `signoff run --record`, run 018 |
+| A1 and B1 sign-off | SIGNOFF PASS | A1: SIGNOFF PASS, 30 checks (+20.6 ps setup SS, +3.3 ps hold FF, 411.95 mW, frozen placement but for the removed cells); B1: SIGNOFF PASS, 30 checks (0.8 ns, +20.1 / +3.1 ps, 417.8 mW, 10 G tuples/s), records written; the same again from a clean checkout, with the final bench | `signoff run --record`, runs 018 and 021 |
 | Flat timing, A1 and B1 | no negative slack | A1 +1.30 / +6.01 ps, B1 (0.8 ns) +11.74 / +6.01 ps | `make check-flat-a1`, `check-flat-b1`, run 018 |
 | Scan chains | at most 400 flops | 350 (partition), 393 (top) | scan shift check, run 014 |
 | SLVT share | at most 32% of cells | A0 0% at both levels; B0 0.74% (partition) and 0.20% (top) of logic cells | `make b0-rounds`, runs 013 and 014 |
@@ -154,7 +159,8 @@ Closed: release 1.0 (run 015), with SIGNOFF PASS at both levels of both
 revisions from one `make signoff SIGNOFF_FLAGS=--release` on a clean checkout.
 The functional ECO of A1 and B1 on the routed tops, with its whole sign-off
 runs, flat timing, proofs, scan and reset checks and the DRC of every window
-that it touches (run 018), and the independent review of the change with a
+that it touches (run 018), all of it again within one `make signoff` from a
+clean checkout (run 021), and the independent review of the change with a
 test for each finding (`doc/design_review.rst`).  Also
 closed: the specification, interface and review table (`doc/`), the
 reference model, the whole RTL at full size, the self-checking testbench with
@@ -187,17 +193,13 @@ equivalence pass).  The outlines at 62% partition utilization are in
 
 Open:
 
-- Release 1.1 is not made.  A1 and B1 pass their whole runs (run 018), but
-  one `make signoff SIGNOFF_FLAGS=--release` of A0, B0, A1 and B1 from a
-  clean clone beside the working checkout, with `lock` compared, has not
-  run (about five hours, with two top runs side by side at most).
-- The A1 and B1 whole runs read the patched bench from the build folder,
-  and the patch changed while they ran.  Their `bench`, `coverage` and
-  `gatesim` ran on the bench of 16a7acd; A1's `mutants` and both `power`
-  runs may have read a later form.  On the final bench (372f087) alone,
-  A1's `bench`, `coverage`, `mutants` and `gatesim` and B1's `gatesim`
-  pass (run 018), but no whole run has: one started on it was stopped
-  unfinished at the landing, with every check that had ended passing.
+- Release 1.1 is not made.  A0, B0, A1 and B1 pass their whole runs
+  within one `make signoff` from a clean clone beside the working checkout
+  (run 021), but with `--record`; the same target with
+  `SIGNOFF_FLAGS=--release` has not run (about four and a half hours, with
+  two top runs side by side at most).
+- Two top runs side by side leave little memory on this machine: with the
+  two ECO top runs of run 021 alone, 965 MB of its 47 GB stayed free.
 - In release 1.0 (A0 and B0) an access just after a reload that went alone
   waits up to 14 `pclk` cycles, and with `rst_n` held low `CORE_STATE` reads
   0 in the first cycle after an APB reset.  Both are errata in the interface
@@ -264,8 +266,8 @@ Open:
   variant was kept out of `check-b0` in the release.  Since the release the
   check watches the control outputs alone and `check-b0` runs that variant
   (it passes on run 014's B0 netlists, as does the stitched A0 netlist; with
-  the result port's valid reset to X it fails).  `make signoff` has not run
-  again with it.
+  the result port's valid reset to X it fails).  It passes within
+  `make signoff` (run 021).
 
 `runs/` keeps the run table and a record of each run that decided something,
 with the report lines.  The pictures in `doc/images/` are copies of what
@@ -303,8 +305,8 @@ and write the patched RTL and bench that their sign-off reads,
 and `make signoff` builds them with the layouts and B0's rounds, runs each ECO
 top's whole sign-off after its base top's, and ends with the DRC windows that
 each ECO touches (`make eco-windows`).  A top run holds about 12 GB, so two
-go side by side at most, and the whole target is expected to take about five
-hours on this machine.
+go side by side at most, and the whole target took 4 h 20 min on this
+machine (run 021).
 `make signoff SIGNOFF_FLAGS=--release` is the release run.
 
 The flow needs the sign-off command `signoff`, which judges every level, and
