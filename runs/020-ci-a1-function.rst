@@ -25,7 +25,9 @@ passed all eight steps in 1591 s of ``make ci`` (27 minutes in all).  On
 539a94a, which changes two sentences of the interface specification, it
 passed all eight in 1603 s of ``make ci`` (27 minutes in all), with run
 014's final slack at the top (setup +7.5 ps slow, hold +6.0 ps fast, +3.1 ps
-in shift mode).
+in shift mode).  On 5d87ec4, whose ``make a1`` and ``make b1`` also write the
+patched bench (run 021), it passed all eight in 1677 s of ``make ci`` (28
+minutes in all) with the same slack at the top.
 
 .. list-table::
    :header-rows: 1

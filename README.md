@@ -288,9 +288,9 @@ netlist with the RTL, the early sign-off on each placed design and the
 project's own scan, reset and SLVT checks.  It ends with each step's result
 and time and a pass and fail count.  `.ci/run` installs what these use and
 runs `make ci`.  On commit c630eb4, `.ci/run` from a clean clone with an
-empty HOME passed all eight steps in 28 minutes, and on e87f14d and again on
-539a94a (documents since) in 27, the partition's and A1's function checks being the longest
-lane, each layout of the top giving run 014's final slack (run 020, which
+empty HOME passed all eight steps in 28 minutes, on e87f14d and on 539a94a
+in 27, and on 5d87ec4 (documents since) in 28, the partition's and A1's
+function checks being the longest lane, each layout of the top giving run 014's final slack (run 020, which
 also lists the earlier CI runs).
 `make b0` runs the B0 ECO round of
 each level on its routed A0 database, with the B0 views, GDS, equivalence and
