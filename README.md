@@ -84,7 +84,9 @@ DEF and netlist hash the same as run 012's), with the top's B0 round made on
 it by the B0 scripts of 77f75dd; the partition's B0 round is run 013's (77f75dd).  The
 documents are at the commit that lands them.  The verdict lines of the
 sign-off runs are in `runs/013-signoff-verdicts.txt` and
-`runs/014-signoff-verdicts.txt`.  The partition is **signed off at A0 and
+`runs/014-signoff-verdicts.txt`, and those of all six configurations within
+one `make signoff` from a clean checkout of 95c6b17 in
+`runs/021-signoff-verdicts.txt` (run 021).  The partition is **signed off at A0 and
 at B0** (SIGNOFF PASS; A0 in run 013, B0 repeated in run 014 on its GDS as
 now written).  The top is **signed off at A0 and at B0**: its whole runs of run 014 give
 SIGNOFF PASS (29 checks at A0, 30 at B0), each with its record written.
